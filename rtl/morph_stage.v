@@ -36,7 +36,7 @@ module morph_stage #(
     // takes 64 * R + 6 steps, the row pass 37 and the merge register 1, and
     // the sender registers the beat on that step.
     localparam [5:0] OUTPUT_LAG = 6'd38;
-    localparam LINK_DEPTH = 8;
+    localparam LINK_DEPTH = 16;
 
     // Chains are stitched after synthesis
     assign scan_out = 2'b00;

@@ -206,7 +206,8 @@ module morph_stream_slave (
     // FORMAT EVENTS
     assign early_tlast = take_real & head_last & (beat != 6'd63);
     assign late_tlast = take_real & ~head_last & (beat == 6'd63);
-    assign early_tuser = tuser_now;
+    // With no height limit a tuser on a row boundary is the normal stripe end
+    assign early_tuser = tuser_now & (limited | (beat != 6'd0));
     assign missing_tuser = take_real & ~stripe_open & ~head_user;
     assign flushed = flush_now;
 

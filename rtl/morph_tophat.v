@@ -42,7 +42,7 @@ module morph_tophat (
     output wire [1:0]  scan_out
 );
 
-    localparam STAGE_DEPTH = 8;       // receiver buffer of stage 0
+    localparam STAGE_DEPTH = 16;      // receiver buffer of stage 0
 
     // Chains are stitched after synthesis
     assign scan_out = 2'b00;
