@@ -47,7 +47,8 @@ name                direction  width  clock         description
 ``morph_tophat``
 ~~~~~~~~~~~~~~~~
 
-``morph_tophat`` has no parameter. Node 0 shadows CONTROL and CHORD 0 to 3 of every stage.
+``morph_tophat`` has no parameter. Node 0 shadows the operation, the chord enable and ry of
+CHORD 0 to 2 of every stage, the same 3 chords that the stages are built with.
 
 ==================  =========  =====  ============  ==================================================
 name                direction  width  clock         description
@@ -69,7 +70,7 @@ name                direction  width  clock         description
 ``ret_pad``         in         1      ``clk``       pad beat
 ``ret_mark``        in         1      ``clk``       returning mark
 ``ret_valid``       in         1      ``clk``       beat present
-``ret_credit``      out        1      ``clk``       one pulse per entry freed in the 16-entry buffer
+``ret_credit``      out        1      ``clk``       one pulse per returned beat that the output takes
 ``ring_in_valid``   in         1      ``ring_clk``  frame from the top entry register
 ``ring_in_data``    in         32     ``ring_clk``  frame
 ``ring_out_valid``  out        1      ``ring_clk``  frame to stage 0
@@ -83,7 +84,7 @@ name                direction  width  clock         description
 ``morph_stage``
 ~~~~~~~~~~~~~~~
 
-``morph_stage`` has the parameter ``CHORDS`` (default 4). The RTL accepts 3 and 4.
+``morph_stage`` has the parameter ``CHORDS`` (default 3, the built value). The RTL accepts 3 and 4.
 
 ==================  =========  =====  ============  ==================================================
 name                direction  width  clock         description
@@ -97,7 +98,7 @@ name                direction  width  clock         description
 ``up_pad``          in         1      ``clk``       pad beat
 ``up_mark``         in         1      ``clk``       mark, ``up_data[0]`` = 1 for CANCEL
 ``up_valid``        in         1      ``clk``       beat present
-``up_credit``       out        1      ``clk``       one pulse per entry freed in the 8-entry buffer
+``up_credit``       out        1      ``clk``       one pulse per entry freed in the 16-entry buffer
 ``dn_data``         out        32     ``clk``       link to the next partition
 ``dn_last``         out        1      ``clk``       beat 63 of a row
 ``dn_pad``          out        1      ``clk``       pad beat
@@ -119,9 +120,10 @@ Links
 
 A sender may drive ``valid`` only while its credit count is above 0, and every beat takes one
 credit. The receiver returns one ``credit`` pulse for every entry that it frees. The credit count
-resets to the receiver's depth (8 for a stage, 16 for ``ret_*``). Every row is 64 beats with
+resets to the receiver's depth, 16 for a stage and for ``ret_*``. Every row is 64 beats with
 ``last`` on beat 63, and ``mark`` appears only on beat 0 of a pad row. On a pad beat the data
-pixels carry no meaning.
+pixels carry no meaning, and a stage sends them as 0. After a core reset a stage sends nothing for
+its first 44 steps, and its first beat is beat 0 of a row.
 
 Ring frames
 -----------
@@ -147,15 +149,15 @@ commit is acted on by every node whatever its hops. A frame with hops of 5 or mo
 reaches no node and leaves with done = 0 and hops reduced by 5.
 
 A frame leaves on ``ring_out`` 7 ring cycles after it was sampled at ``ring_in``, unless node 0
-drops it (see Meetings).
+drops it (see Meetings). A dropped frame leaves nothing on ``ring_out``.
 
 Ring registers
 --------------
 
-Registers hold 16 bits. Unused bits and unused offsets read 0. A write to an unused offset is
-ignored and done is set. A read of a staged register returns the staged value, which is the value
-last written and not necessarily the active one. Staged registers take effect only through a
-commit.
+Registers hold 16 bits. Unused bits and unused offsets read 0, whatever was written to them. A
+write to an unused offset is ignored and done is set. A read of a staged register returns the
+staged value, which is the value last written and not necessarily the active one. Staged registers
+take effect only through a commit.
 
 Node 0, ``morph_tophat``
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -191,7 +193,7 @@ offset      register       field           bits               reset  access
 ==========  =============  ==============  =================  =====  ==============================================
 0           CONTROL        operation       [1:0]              0      read and write, staged. 0 bypass, 1 erosion,
                                                                      2 dilation, 3 bypass
-\                          chord enable    [3+CHORDS:4]       0      read and write, staged, bit 4 + c enables
+\                          chord enable    [6:4]              0      read and write, staged, bit 4 + c enables
                                                                      chord c
 1 + c       CHORD c        rx              [4:0]              0      read and write, staged, w = 2 rx + 1
 \                          ry              [11:8]             0      read and write, staged, h = 2 ry + 1
@@ -199,11 +201,11 @@ offset      register       field           bits               reset  access
 \                          WRITE_REFUSED   [1]                0      read, write 1 to clear
 ==========  =============  ==============  =================  =====  ==============================================
 
-There is one CHORD register for each c from 0 to CHORDS - 1. With CHORDS = 3 a stage ignores
-CHORD 3 and enable bit 7, but node 0 records them in its shadow, so its lag check may refuse a set
-that would fit. It never accepts one that does not. All stage registers are in the ring
-domain and reset by the ring reset only. The active registers reset to bypass with no chord enabled
-and all radii 0 with the core reset.
+There is one CHORD register for each c from 0 to CHORDS - 1, at offsets 1 to 3 as built. Offset 4
+and CONTROL bit 7 are unused, and node 0 does not shadow them either, so its lag check sees exactly
+the set that the stages will run. All stage registers are in the ring domain and reset by the ring
+reset only. The active registers reset to bypass with no chord enabled and all radii 0 with the
+core reset.
 
 Meetings
 --------
@@ -230,13 +232,18 @@ read while pending                              answered with the staged (frozen
 write to a frozen stage register                refused, WRITE_REFUSED set, forwarded with done = 0. Node 0 never
                                                 forwards such a write, so this is seen only after a fault
 write, then read of the same register           the read returns the written value
-commit refused by the lag check                 CANCEL mark, LAG_REFUSED set, the old set keeps running and the
-                                                staged registers reopen when pending falls
+commit refused by the lag check                 CANCEL mark, LAG_REFUSED set (COMMIT_CANCELLED is not), the old
+                                                set keeps running and the staged registers reopen when pending
+                                                falls
 commit of a set with mode 0 or 3                never refused for lag
 ==============================================  ==================================================================
 
 Commits and the stream
 ~~~~~~~~~~~~~~~~~~~~~~
+
+A commit applies to every stripe whose first beat is taken at ``s_axis`` after the commit frame,
+and the stripe that is open when it arrives finishes under the set that it started with. The only
+exception is the order-free window in the table.
 
 ==============================================  ==================================================================
 case                                            outcome
@@ -245,8 +252,8 @@ commit while a stripe is open                   the stripe finishes and drains u
                                                 its last output row, and the next stripe runs under the new set
 commit and the first beat of a stripe within    order free: the stripe runs under the old set and the commit waits
 the synchroniser delay (a few ``clk`` cycles)   for it, or the beat waits and the stripe runs under the new set
-first beat of a stripe offered during a commit  the beat waits in the 2-beat input buffer until 16 pad rows after
-                                                the mark, then the stripe starts under the new set
+first beat of a stripe offered during a commit  the beat waits in the 2-beat input buffer until 16 pad rows have
+                                                followed the mark row, then the stripe starts under the new set
 commit with no stripe and no input              the pad unit sends pad rows to carry the mark, and the commit
                                                 completes without input
 commit while the input waits inside a stripe    the commit waits until the stripe ends (HEIGHT rows, a tuser beat
@@ -258,9 +265,14 @@ FLUSH with a stripe open, no commit             the stripe ends as in the specif
 FLUSH with no open stripe                       nothing, FLUSHED stays as it was
 FLUSH and an input beat within the              order free: the beat is the last of the stripe, or the first of
 synchroniser delay                              the next stripe (which then waits 16 pad rows)
-mark on its way and a new stripe                a stripe may start 16 pad rows after the mark, before the mark
-                                                returns, under the new set
+mark on its way and a new stripe                a stripe may start once 16 pad rows have followed the mark row,
+                                                before the mark returns, under the new set
 HEIGHT changed by a commit                      applies from the first stripe that starts after the mark
+mode and threshold changed by a commit          a beat takes the mode and threshold as it leaves the return buffer
+                                                and keeps them while it waits for ``m_axis_tready``. The drain has
+                                                taken every beat of the old set out of the buffer before the switch
+mode 0 or 3 with a chain lag over 128 rows      runs without a stall, because the beat count limits the input only
+                                                at 16,382 beats, more than the chain can hold
 ==============================================  ==================================================================
 
 Malformed input
@@ -275,7 +287,10 @@ missing tuser on the first beat              normal              the stripe, wit
 ``tlast`` on beat k < 63                     may be 0 while the  the filled row, 64 beats, fill beats 0, mask 0
                                              63 - k fill beats
                                              are sent
-no ``tlast`` on beat 63                      1 while dropping    the row ends at beat 63, dropped beats give none
+no ``tlast`` on beat 63                      1 while dropping    the row ends at beat 63, dropped beats give none.
+                                                                 LATE_TLAST is set even if nothing is dropped
+FLUSH while beats are dropped                1 while dropping    the stripe ends, and dropping goes on up to the
+                                                                 next beat with ``tlast`` or tuser
 tuser on a beat being dropped                0 once the input    the stripe ends, the beat starts the next one
                                              buffer is full,
                                              until 16 pad rows
@@ -299,6 +314,13 @@ transfer while the logic behind it is in reset. A frame sampled in the first cyc
 taken, and a beat offered at E6 after a core reset is taken unless the input is stalled by a
 reason unrelated to the reset.
 
+The assertion of a reset takes 4 edges to reach the partitions, and the outputs go to 0 at the
+fifth. ``s_axis_tready`` is a plain flop with no reset gating on its path, so it can still be 1 in
+those cycles. A beat handshaken between the fall of ``rst_n`` and that fifth edge is lost with the
+rest of the pipeline, and a testbench must not expect it at the output. Frames taken at
+``ring_in`` in the same window of a ring reset are lost in the same way. The rule for four-state
+simulation is in the specification, section Clocks and resets.
+
 The commit phases in the next table are:
 
 * P1, commit frame on the ring, not yet at every node,
@@ -314,9 +336,10 @@ idle                            active registers to defaults, staged kept       
 during a stripe                 the stripe is lost, output stops, ``tready`` and ``tvalid`` 0 in      the stripe goes on under the active set, frames in
                                 reset, no partial row leaves after it, the first beat may be taken    flight on the ring are dropped
                                 at E6
-P1                              commit cancelled by a CANCEL mark after a new guard and drain,        commit cancelled (CANCEL mark), staged to defaults,
-                                COMMIT_CANCELLED, active defaults, staged keep the new set, stripes   old set keeps running
-                                wait until 16 pad rows after that mark
+P1                              commit cancelled by a CANCEL mark after a new guard and drain,        commit cancelled by a CANCEL mark, COMMIT_CANCELLED
+                                COMMIT_CANCELLED, active defaults, staged keep the new set, stripes   set, staged to defaults, old set keeps running. A
+                                wait until 16 pad rows have followed that mark row                    frame not yet at node 0 is lost, and no commit
+                                                                                                      happens
 P2                              as P1                                                                 as P1
 P3                              as P1                                                                 as P1
 P4                              as P1 in every partition (none stays switched), COMMIT_CANCELLED      the commit completes, active is the committed set,
@@ -325,8 +348,9 @@ P5                              active defaults, COMMIT_CANCELLED and a CANCEL m
                                 request is still high
 ==============================  ====================================================================  ===================================================
 
-A ring reset that comes within the synchroniser delay (3 ``clk`` cycles) before the mark is sent
-is order free between the P3 and the P4 outcome.
+A ring reset that comes about when the mark is sent, within the synchroniser delay (3 ``clk``
+cycles) of the launch, is order free between the P3 and the P4 outcome. Either the old or the new
+set is then active, and COMMIT_CANCELLED is set only with the old one.
 
 Both resets together give the defaults in the active and staged registers, clear every sticky bit
 and drop the commit, in every phase and during a stripe. With overlapping but unequal resets, each
@@ -334,8 +358,8 @@ reset has the effect of its column for the time it acts alone, and the result is
 both.
 
 A commit frame sent during a core reset is taken by node 0 and cancelled after release with a
-CANCEL mark (COMMIT_CANCELLED). A FLUSH during a core reset does nothing. A read of STATUS during a core reset
-returns the ``clk``-domain bits as 0 once their synchronisers have caught up.
+CANCEL mark (COMMIT_CANCELLED). A FLUSH during a core reset does nothing. A read of STATUS during a
+core reset returns the ``clk``-domain bits as 0 once their synchronisers have caught up.
 
 Link requests
 ~~~~~~~~~~~~~

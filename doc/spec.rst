@@ -1,4 +1,4 @@
-.. |F_STAGE| replace:: F_STAGE
+.. |F_STAGE| replace:: 44
 .. |STAGE_AREA| replace:: STAGE_AREA
 .. |STAGE_CELLS| replace:: STAGE_CELLS
 .. |TOPHAT_AREA| replace:: TOPHAT_AREA
@@ -31,9 +31,15 @@ level              instances               contents                             
                                            reset synchronisers, H-tree
 =================  ======================  =========================================  ================================  ================
 
-``CHORDS`` is 4, which gives 4 x 16 + 8 = 72 SRAM macros. The architecture accepts 3 to 6. The
-RTL implements 3 and 4. The 5-chord bank schedule below shows that 5 fits the banks, and 6 would
-need a schedule with more than 16 accesses a frame in 4 banks, which does not exist.
+``CHORDS`` is 3. The architecture planned 4 and accepts 3 to 6, with the final value set by the
+first synthesis. That counted about 58,000 cells a stage at 4 chords and 45,000 at 3, so the
+engine comes to about 242,000 cells at 4 chords and 190,000 at 3, and 3 is nearest the planned
+124,000. A stage then holds 10 fakeram_256x128 (4 input banks and 2 extrema banks a chord) and 3
+fakeregfile_32x46, and the engine 4 x 13 + 8 = 60 SRAM macros.
+
+The RTL implements 3 and 4 chords and is built with 3. The bank schedule below also gives the
+tables for 5 chords, which fit the banks, so the schedule covers 3 to 5. Six chords would need
+more than 16 accesses a frame in 4 banks, which no schedule can give.
 
 Function
 --------
@@ -42,7 +48,8 @@ A stripe is H rows of 256 columns. A beat carries 4 pixels of one row, ``tdata[7
 leftmost. Beat b of a row holds columns 4b to 4b+3, and a row is exactly 64 beats.
 
 Chord c is a centred rectangle of width w = 2 rx + 1 (rx 0 to 31) and height h = 2 ry + 1
-(ry 0 to 15). The structuring element of a stage is the union of its enabled chords.
+(ry 0 to 15). The structuring element of a stage is the union of its enabled chords. With 3 chords
+a disk of radius 15 is taken as 31 x 13, 23 x 23 and 13 x 31 (w x h).
 
 * Erosion: out[y][x] = min over enabled c of min { in[y+dy][x+dx] : abs(dx) <= rx_c, abs(dy) <= ry_c }.
 * Dilation: the same with max.
@@ -109,39 +116,56 @@ stripe has fewer than HEIGHT rows. A beat that carries both ``tuser`` and ``tlas
 open stripe as above and then is the first beat of a one-beat row of the new stripe. FLUSH is meant
 for a DMA that sends a short last stripe and then waits for its result.
 
+LATE_TLAST is set by beat 63 without ``tlast`` even when nothing is dropped after it, for example
+when the next beat carries tuser or no further beat comes. FLUSH does not end the dropping, so
+after a FLUSH the input is still dropped up to the next beat with ``tlast`` or tuser.
+
 Pad unit and drain
 ------------------
 
 The pad unit sends rows to stage 0. Before a stripe, between stripes and after the last one it
 sends at least 16 pad rows, in which every beat has ``pad`` = 1 and data 0. A stripe may start
 only at a row boundary, only when a beat is offered, after at least 16 pad rows since the previous
-stripe ended or since the last mark, and only while no commit holds stripes back (from HOLD until
-16 pad rows after the mark, see Commit). Inside a stripe, with no beat offered, the pad unit sends
-nothing and the chain waits.
+stripe ended or since the last mark row, and only while no commit holds stripes back (see Commit).
+The mark row itself is not counted, so 16 whole pad rows follow it. Inside a stripe, with no beat
+offered, the pad unit sends nothing and the chain waits.
 
 Outside a stripe, with no beat offered at a row boundary, the pad unit goes on sending pad rows
-while the original delay holds real beats, so every stripe drains. It then stops and the chain
-holds still. While a commit is in progress it also sends pad rows until the mark has returned.
+while the chain holds real beats, so every stripe drains. It then stops and the chain holds still.
+From the launch of a mark until the mark has returned it sends pad rows in any case.
 
 The stream slave holds up to two beats in its input buffer. A beat that must wait stays there,
 and ``s_axis_tready`` falls only when the buffer is full. After a core reset the pad unit starts
 with 16 pad rows as after a stripe, and the buffer takes the first beats meanwhile, so the first
 transfer can still happen at E6 (see Clocks and resets).
 
-The original delay is a FIFO of 8 fakeram_256x128 banks, 8,192 beats or 128 rows. Every beat of
-a real row is written when it is accepted (fill beats as 0) and read when the beat at the same
-position returns on ``ret_*``. A returned row whose beat 0 has ``pad`` = 1 is a pad row and is
-dropped whole. Every other row is real, and each of its beats pops the FIFO and leaves on
+The original delay is a FIFO of 8 fakeram_256x128 banks, 8,192 beats or 128 rows. In modes 1 and 2
+every beat of a real row is written when it is accepted (fill beats as 0) and read when the beat at
+the same position returns on ``ret_*``. A returned row whose beat 0 has ``pad`` = 1 is a pad row
+and is dropped whole. Every other row is real, and each of its beats pops the FIFO and leaves on
 ``m_axis_*``.
+
+In modes 0 and 3 no original is stored. A separate count of real beats in flight (taken and not yet
+returned) runs in every mode, and the drain and the commit use it to tell that the chain holds no
+stripe. In modes 1 and 2 the count stops the input at 8,192 beats, when the FIFO is full. In modes
+0 and 3 its limit lies above what the chain can hold, so there it never holds the input back (see
+Lag check).
+
+The output stage takes the mode and the threshold with each beat as it leaves the return buffer,
+so a commit that switches them cannot change a beat that is still waiting for ``m_axis_tready``.
 
 Links
 -----
 
 A link between partitions carries ``data[31:0]``, ``last``, ``pad``, ``mark`` and ``valid``
 forward and ``credit`` back, one pulse for each freed receiver entry. Both ends are flops with no
-logic between them, and a neighbour link takes one cycle. The receiver has a buffer of 8 entries in
-a stage and 16 in the top-hat ``ret_*`` input. The sender's credit counter resets to the depth of
-its receiver.
+logic between them, and a neighbour link takes one cycle. The receiver registers the link, then
+holds the beats in a buffer of 16 entries, and returns a credit from a flop. The sender registers
+the returned credit before its counter, which resets to the depth of its receiver (16).
+
+The credit loop of a stage link is about 11 cycles, so 16 entries keep a stage stepping every
+cycle, with a 2-cycle link too. Eight entries would hold the chain to 88 cycles a row. The top-hat
+``ret_*`` receiver has the same input register and 16 entries, followed by a head register.
 
 Every row on a link is 64 beats with ``last`` on beat 63. ``mark`` is set only on beat 0 of a pad
 row, and ``data[0]`` of a mark beat is 1 for CANCEL and 0 for SWITCH.
@@ -155,16 +179,28 @@ Stage
 Step and lag
 ~~~~~~~~~~~~
 
-A stage steps when its input buffer holds a beat and it has a credit for its output. All its state
-advances only on a step. The lag of a stage is the number of steps between taking a beat and
-emitting the beat of the same position.
+A stage steps when its input buffer holds a beat and it has a credit for its output. The step is
+a register, loaded from the buffer and credit state of the next cycle, because it enables nearly
+every flop of the stage. All its state advances only on a step. The lag of a stage is the number of
+steps between taking a beat and emitting the beat of the same position.
 
-    lag = 64 R + |F_STAGE|, with R = h_max + 1
+    lag = 64 R + F_STAGE, with R = h_max + 1
 
-h_max is the largest h over the enabled chords, and 1 in bypass or with no chord enabled.
-|F_STAGE| is a fixed number of steps, independent of the configuration and at most 48. Because
-every lag is whole rows plus one constant, a configuration change never moves the beat index of
-the output. ``pad``, ``last`` and ``mark`` are delayed with the data.
+h_max is the largest h over the enabled chords, and 1 in bypass or with no chord enabled. The
+fixed part F_STAGE does not depend on the configuration and is made up as follows.
+
+=============================  ====================
+part                           fixed steps
+=============================  ====================
+column pass (after 64 R)       F_COLUMN = 6
+row pass                       F_ROW = 37
+merge register                 1
+stage, into the sender         F_STAGE = |F_STAGE|
+=============================  ====================
+
+Because every lag is whole rows plus one constant, a configuration change never moves the beat
+index of the output. ``pad``, ``last`` and ``mark`` are delayed with the data. After a core reset
+the stage sends nothing for its first |F_STAGE| steps, so its output starts at beat 0 of a row.
 
 At the stage input the pixels of every pad beat are replaced by the neutral value of the active
 operation.
@@ -173,10 +209,18 @@ Input buffer
 ~~~~~~~~~~~~
 
 Four fakeram_256x128 banks hold 64 rows. A word is 16 pixels (4 beats), so a row is 16 words. Word
-i of row y is stored in bank i mod 4 at address (y mod 64) x 4 + i / 4. Flops next to the banks
-hold four fields for each of the 64 rows: pad row, number of real beats (where fill starts), mark
-and cancel. A row flagged pad is read as the neutral value of the active operation whatever was
-written, so a pad row written under one operation is right under the next.
+i of row y is stored in bank i mod 4 at address (y mod 64) x 4 + i / 4. The row count starts at 0
+after a core reset and at the mark row after a switch.
+
+The column pass computes minima only. For dilation the pixels are complemented as they are written,
+and the column results are complemented back as they leave, so inside the column pass the neutral
+value is always 255 and a forced neutral word is all ones.
+
+Flops next to the banks hold four fields for each of the 64 rows: pad row, fill start, mark and
+cancel. The fill start is the beat index of the first pad beat after beat 0 of a real row (0 when
+the row has none), because fill beats always run from an early ``tlast`` to the end of the row. A
+row flagged pad is read as 255 whatever was written, so a pad row written under one operation is
+neutral under the next. A switch flags every row pad.
 
 Every read is captured in the cycle after its access, through the bank-select mux, whether or not
 the stage steps in that cycle, because fakeram drives X on its output in a cycle without
@@ -195,47 +239,54 @@ Every frame holds these accesses to the input banks:
 * Fc, the forward read of chord c (one word).
 * Ec and Oc, the two backward reads of chord c, one even and one odd word of a row.
 
-That is 1 + 3 x CHORDS accesses in 16 slots, 13 at 4 chords and all 16 at 5. We label a frame by u,
-the index of the word that W writes, so W uses bank u mod 4. Chord c reads forward the word
-u - c - 1 and pops the word u - c - 3 (mod 16). Its backward scan of a row takes 8 frames, and its
-local frame j = (u - c - 3) mod 8 selects the word pair that it reads. Chord c is thus staggered by
-c words against chord 0, and the merge realigns the chords.
+That is 1 + 3 x CHORDS accesses in 16 slots, 10 at 3 chords, 13 at 4 and all 16 at 5. We label a
+frame by u, the index of the word that W writes, so W uses bank u mod 4.
 
-In addition, every chord keeps to one access a phase, so each chord reads through one 4-to-1 bank
-mux and one capture register.
+Each chord keeps its own word count, which runs at u + 4 - c (mod 16). In the frame where that
+count is i, chord c reads word i of its forward row and pops word i of its extrema, and its
+backward scan is in local frame j = i mod 8, which selects the word pair that it reads. Chord c is
+thus c words behind chord 0. Its column result is delayed by 3 - c frames, so every chord leaves
+the column pass aligned with chord 3, with 3 chords as with 4.
+
+Every chord keeps to one input-bank access a phase. Its forward word and its second backward word
+pass one 4-to-1 bank mux into one capture register. Its first backward word always comes from the
+same bank pair, {0, 2} or {1, 3}, and passes a 2-to-1 mux into a second register.
 
 **CHORDS = 3 and 4.** The backward scan reads words 2j and 2j+1 in local frame j, and the frame
-is the same for every u. The tables below give the access in each bank, cycle by cycle, for the
-four values of u mod 4. Chords of even and odd c are in opposite j parity, so every bank gets
-exactly two backward reads a frame, and the stagger puts the forward reads in four different
-banks. With 3 chords the entries of chord 3 are idle. The table holds for any choice of the two
-read offsets above, which the checker confirms.
+is the same for every u. The table below gives the access in each bank, cycle by cycle, for the
+four values of u mod 4. Chords 0 and 1 read the even word in phase 2 and the odd word in phase 3,
+and chords 2 and 3 the other way round. Chords of even and odd c are in opposite j parity, so
+every bank gets exactly two backward reads a frame, and the stagger puts the forward reads in four
+different banks. With 3 chords the entries of chord 3 are idle. The checker also confirms that
+the table holds for every other choice of the word offsets.
 
 =====  =====  ======  ======  ======  ======
 u      phase  bank 0  bank 1  bank 2  bank 3
 =====  =====  ======  ======  ======  ======
 0      0      W       .       .       .
-\      1      F3      F2      F1      F0
-\      2      E1      O3      E0      O2
-\      3      E3      O1      E2      O0
-1      0      .       W       .       .
 \      1      F0      F3      F2      F1
 \      2      E0      O2      E1      O3
 \      3      E2      O0      E3      O1
-2      0      .       .       W       .
+1      0      .       W       .       .
 \      1      F1      F0      F3      F2
 \      2      E1      O3      E0      O2
 \      3      E3      O1      E2      O0
-3      0      .       .       .       W
+2      0      .       .       W       .
 \      1      F2      F1      F0      F3
 \      2      E0      O2      E1      O3
 \      3      E2      O0      E3      O1
+3      0      .       .       .       W
+\      1      F3      F2      F1      F0
+\      2      E1      O3      E0      O2
+\      3      E3      O1      E2      O0
 =====  =====  ======  ======  ======  ======
 
 **CHORDS = 5.** Five chords fill all 16 slots, and the natural word order cannot do it. With pairs
 (2j, 2j+1) the backward reads go to banks {0, 1} or {2, 3}, so the write and forward reads would
 have to fill a pattern that alternates between frames, while their banks only rotate by one bank a
-frame. We therefore read the pairs of a row in this order, one even and one odd word a frame:
+frame. We therefore read the pairs of a row in this order, one even and one odd word a frame.
+This table keeps the offsets of the first plan, in which chord c reads forward the word u - c - 1
+and pops the word u - c - 3, with j = (u - c - 3) mod 8.
 
 =============  =====  =====  =====  =====  =====  ======  ======  ======
 local frame j  0      1      2      3      4      5       6       7
@@ -268,12 +319,13 @@ u      phase  bank 0  bank 1  bank 2  bank 3
 \      3      E4      O3      E2      O1
 =====  =====  ======  ======  ======  ======
 
-``model/bank_schedule.py`` holds both tables as data, derives the bank of every access from the
-addressing above for all 16 values of u, and fails on a bank with two accesses in a step, more
-than 4 in a frame, a chord with two accesses in a step, a missing or extra access, a backward pair
-that is not one even and one odd word, an extrema bank conflict, a slot written before it is
-popped, and a row read before it is written. It prints both tables and exits with 1 on any error.
-An RTL assertion checks in every bench run that no bank gets two requests in a cycle.
+``model/bank_schedule.py`` holds the tables as data for 3, 4 and 5 chords, with the RTL's word
+offsets and extrema phases for 3 and 4. It derives the bank of every access from the addressing
+above for all 16 values of u, and fails on a bank with two accesses in a step, more than 4 in a
+frame, a chord with two accesses in a step, a missing or extra access, a backward pair that is not
+one even and one odd word, an extrema bank conflict, a slot written before it is popped, and a row
+read before it is written. It prints the tables and exits with 1 on any error. An RTL assertion
+checks in every bench run that no bank gets two requests in a cycle.
 
 Extrema banks
 ~~~~~~~~~~~~~
@@ -284,11 +336,12 @@ the word. The slot of row k of a block and word i is k x 16 + i in even blocks a
 (h - 1 - k) x 16 + i in odd blocks. With this alternation push m of a block lands in the slot that
 pop m of the previous block freed.
 
-In every frame each extrema bank of a chord has at most one pop (phase 0), one read-back of the
-same word one row lower, which carries the running backward extremum (phase 1), and one push
-(phase 3). A pair read from the input banks in frame f is pushed in phase 3 of frame f + 1. Because
-every pair is one even and one odd word, the two read-backs and the two pushes of a frame go to
-different banks.
+In every frame each extrema bank of a chord has at most one push (phase 1), one pop (phase 2) and
+one read-back of the same word one row lower, which carries the running backward extremum
+(phase 3). A pair read from the input banks in frame f is combined with its read-back of frame f
+and pushed in phase 1 of frame f + 1. Because every pair is one even and one odd word, the two
+read-backs and the two pushes of a frame go to different banks. An RTL assertion checks in every
+bench run that no slot is pushed again before it has been popped.
 
 Column pass
 ~~~~~~~~~~~
@@ -300,35 +353,40 @@ hb[y - a], the backward extremum to the end of its block. The column result is m
 dilation) of the two.
 
 g is held in flops, 16 words (2,048 bits) a chord, and updated one word a frame from the forward
-read of row y + a. hb is popped from the extrema banks in forward order, one word a frame.
+read of row y + a. The 16 words form 4 groups by word index mod 4, and each group is a 4-word
+shift register behind its own clock gate, written once every 4 frames. The tail of a group then
+holds the same word of the previous row, which is the one the update needs, so no 16-to-1 select
+is built. hb is popped from the extrema banks in forward order, one word a frame.
 
 The backward scan of a block reads its rows from the last to the first at 2 words a frame and
-pushes the running extremum. Its first read is issued exactly 32 h steps (8 h frames) before the
-block's first pop. The scan of one block therefore lasts as long as half the block's rows take to
-arrive, and it ends as the block's pops begin.
+pushes the running extremum. For the block that starts at row s, the first read is in the frame
+of word 8 of the chord's row s + R - 1, and the first pop in the frame of word 0 of row s + R + a.
+That is exactly 32 h steps (8 h frames) between them, so the scan of one block lasts as long as
+half the block's rows take to arrive, and it ends as the block's pops begin.
 
-*Push after pop.* Take the first pop of a block at step 0. Pop m of the previous block is at
-step -64 h + 4 m, and the scan reads word m at step -32 h + 2 m, so push m is at
--32 h + 2 m + d, with d the pipeline from read to push. Then
+*Push after pop.* Take the first pop of a block at step 0. Pop m of the previous block, row k and
+word i (m = 16 k + i), is in phase 2 of frame m - 16 h. The slot it frees takes the word i of the
+k-th row that the new scan reads, which is read in frame 8 k + i / 2 - 8 h and pushed in phase 1
+of the next frame. Then
 
-    push m - pop m = 32 h - 2 m + d >= 2 + d for m <= 16 h - 1,
+    push m - pop m = 32 h - 2 m + 3 - 2 (i mod 2) >= 3 for m <= 16 h - 1,
 
-so push m follows pop m by at least 2 steps plus the pipeline. With the phases above the checker
-finds at least 7 steps for every odd h from 1 to 31, and every pop of the new block at least 25
-steps after its push. Starting the scan (h + 1) / 2 rows before the first pop instead would put
-push m ahead of pop m for the last 15 words of every block.
+so push m follows pop m by at least 3 steps, and the checker finds the same for every odd h from
+1 to 31. Every pop of the new block comes at least 29 steps after its push. Starting the scan
+(h + 1) / 2 rows before the first pop instead would put push m ahead of pop m for the last 15
+words of every block.
 
-*Row availability.* Count input row r as arriving in frames 16 r to 16 r + 15. Output row y
-leaves R rows after input row y, and the first pop of block n serves output row nh + a, so with
-the offsets above the scan of block n starts in frame 16 (nh + R) + c - 4. The block's last row, nh + h - 1, is complete
-by frame 16 (nh + h). With R = h_max + 1, at least h + 1, the scan starts 12 frames or more after
-that, and the checker finds every word written at least 19 frames before the scan reads it. One row
-less would leave 3 frames, which we do not rely on. The forward read of row y + a always finds a
-complete row, because a < R.
+*Row availability.* Input row r word i is written in phase 0 of frame 16 r + i + 1. In the chord's
+own count, row L word i falls in frame 16 L + i + c - 3, and output row y is popped in row y + R.
+The scan of block n therefore starts in frame 16 (nh + R - 1) + c + 5, while the block's last row,
+nh + h - 1, is complete in frame 16 (nh + h). With R = h_max + 1, at least h + 1, the scan starts
+c + 5 frames or more after that, and the checker finds every word written at least 12 frames
+before the scan reads it. One row less would read the last words of a row 4 frames before they are
+written. The forward read of row y + a always finds a complete row, because a < R.
 
 At a switch every row of the input buffer is flagged pad and the block schedules restart with the
-mark row as row 0. The lag is whole rows for every configuration, so rows never need to be held
-longer than R.
+mark row as row 0. The accesses of the step after the switch are dropped. The lag is whole rows
+for every configuration, so rows never need to be held longer than R.
 
 Row pass
 ~~~~~~~~
@@ -341,8 +399,8 @@ restarting at every block end and segment end. A 64-pixel register stack, writte
 direction, returns Hb to forward order.
 
 A block that crosses a segment edge (64, 128, 192) has a second forward extremum F2 that restarts
-at the segment start. For the function we treat column 256 as a segment edge as well and the
-columns from 256 up as neutral pixels, so nothing is clipped.
+at the segment start. Column 256 counts as a segment edge as well, and the columns from 256 up are
+neutral pixels, so nothing is clipped.
 
     out[x] = min(Hb[x - r], T[x + r])
 
@@ -353,18 +411,25 @@ The right term must not be taken at min(x + r, 255). That would stretch the wind
 start of the last block, which is wrong for w = 13, 29, 33, 37, 39, 43, 45, 53 and 55. For
 example, erosion with w = 13 at x = 255 has the window 249 to 255, but g[255] covers 247 to 255.
 
+The RTL builds the right edge as follows. A column x + r past 255 takes g at column 255 when the
+block of column 255 reaches x + r, and the neutral value otherwise. That is the rule above, because
+the block of 255 reaches x + r only when x - r starts that block, and g[255] then covers exactly
+x - r to 255. F2 is never needed past 255, since r <= 31 puts x - r right of 192 for every window
+that reaches 256. A column whose window starts left of column 0 takes T alone.
+
 Hb[i] is ready 128 pixels after v[i] (64 to fill the segment, 64 to reverse it), and T[x + r]
-at x + r. The forward term therefore waits 128 - 2 r pixels in a delay line, and the chord result,
-ready at x + 128 - r, is delayed by another r pixels so that every chord leaves with the same
-fixed lag. Both delays are pixel-granular.
+at x + r. The forward term therefore waits 128 - 2 r pixels, in a 32-beat history read 28 - r/2
+steps back (an odd r takes two lanes of the next beat). The chord result, ready at x + 128 - r, is
+delayed by another r pixels through an 8-beat history, so that every chord leaves with the same
+lag. The lag of the row pass, F_ROW, is therefore the same for every r.
 
 Merge and output
 ~~~~~~~~~~~~~~~~
 
-The merge takes min for erosion or max for dilation over the enabled chords, each realigned for its
-stagger. With no chord enabled it outputs the neutral value. Bypass passes the input with the same
-lag as h_max = 1. Pixels of an output beat with ``pad`` = 1 are not defined, since every receiver
-replaces or drops them.
+The merge takes min for erosion or max for dilation over the enabled chords, and its result is
+registered. With no chord enabled it outputs the neutral value. Bypass runs as chord 0 alone at
+1 x 1, so it has the lag of h_max = 1. A pad beat leaves with data 0, apart from ``data[0]`` of
+a mark beat, and every receiver replaces or drops its pixels.
 
 From a SWITCH until the mark itself leaves the stage, every output beat has ``pad`` = 1 and
 ``mark`` = 0, with ``last`` on beat 63 as usual. The chain was drained before the mark, so no real
@@ -387,34 +452,41 @@ Commit
 
 A commit is one event for the whole engine. The staged registers in the ring domain take every
 write. A commit copies them into the active registers in the ``clk`` domain of every partition at
-one point of the pixel stream, the switch mark. Node 0 keeps a shadow of every stage's CONTROL and
-CHORD registers, because it sees every write first, and alone decides whether a set is accepted.
+one point of the pixel stream, the switch mark. Node 0 sees every write first and alone decides
+whether a set is accepted. It keeps a shadow of the fields that set each stage's lag (operation,
+chord enable and ry, for the same 3 chords that the stages have), computes the lag check of the
+staged set in the ring domain, and keeps its one-bit result in a flop.
+
+A commit applies to every stripe whose first beat is taken after it, and the stripe that is open
+when it arrives finishes under the set that it started with. A first beat that meets the commit
+within the synchroniser delay is order free, as listed in the interface specification.
 
 1. **Acceptance.** Node 0 takes a commit frame when it is not pending, raises its request and
    forwards the frame with done = 1. When pending, it drops the frame and sets REFUSED.
 2. **Refusal while pending.** While pending, node 0 drops every write except one to its own FLUSH
-   register, and sets REFUSED. FLUSH executes, so a waiting DMA can still end its stripe and let
-   the commit drain. Reads pass.
-3. **Stage request.** A stage raises its request on every commit frame (it sees only accepted
-   ones). While its request or its synchronised acknowledge is high, its staged registers are
-   frozen, and a write to them is refused with WRITE_REFUSED and forwarded with done = 0.
+   register, and sets REFUSED. A dropped frame does not leave on ``ring_out``. FLUSH executes, so
+   a waiting DMA can still end its stripe and let the commit drain. Reads pass.
+3. **Stage request.** A stage raises its request on a commit frame when it is not pending (it sees
+   only accepted ones). While its request or its synchronised acknowledge is high, its staged
+   registers are frozen, and a write to them is refused with WRITE_REFUSED and forwarded with
+   done = 0.
 4. **Holding.** The ``clk`` side of each partition sees the request through its own synchroniser,
    copies the frozen staged registers into ``clk``-domain holding registers in one cycle (HOLD),
    and waits for the mark (WAIT_MARK). The copy is a qualified crossing, because the staged
    registers cannot change from the commit frame until the acknowledge.
-5. **Drain.** The top-hat ``clk`` side copies its own staged registers and the shadows, then stops
-   taking stripes and waits until the open stripe has ended, the original delay is empty and at
-   least 64 ``clk`` cycles have passed since its HOLD. That guard lets the commit frame reach node
-   4 (4 ring cycles, 18 ``clk`` cycles) and its synchroniser (3 ``clk`` cycles) with more than 40
-   cycles to spare.
-6. **Check and mark.** With the holding mode at 1 or 2 the top-hat partition checks the lag (below).
-   It then sends the mark on beat 0 of the next pad row. The mark is SWITCH when the check passes
-   and its own synchronised request is still high. The top-hat partition then copies its holding
-   registers into its active registers as the mark leaves. Otherwise the mark is CANCEL, and
-   LAG_REFUSED is set if the check failed.
+5. **Drain.** The top-hat ``clk`` side copies its own staged registers and the lag-check bit, then
+   stops taking stripes and waits until the open stripe has ended, no real beat is in flight and
+   at least 64 ``clk`` cycles have passed since its HOLD. That guard lets the commit frame reach
+   node 4 (4 ring cycles, 18 ``clk`` cycles) and its synchroniser (3 ``clk`` cycles) with more
+   than 40 cycles to spare.
+6. **Check and mark.** With the holding mode at 1 or 2 the top-hat partition applies the lag check
+   (below). It then sends the mark on beat 0 of the next pad row. The mark is SWITCH when the
+   check passes, no cancel is due and its own synchronised request is still high. The top-hat
+   partition then copies its holding registers into its active registers as the mark leaves.
+   Otherwise the mark is CANCEL, with LAG_REFUSED set if the check failed.
 7. **Switch.** Each stage applies the mark as it takes the mark beat. A SWITCH copies holding to
-   active, and a CANCEL discards the holding copy. The stage then raises its acknowledge (ACK). Stripes may start again 16 pad
-   rows after the mark.
+   active, and a CANCEL discards the holding copy. The stage then raises its acknowledge (ACK).
+   Stripes may start again once 16 pad rows have followed the mark row.
 8. **Return.** When the mark comes back on ``ret_*`` the top-hat partition raises its acknowledge.
 9. **Close.** Each ring side drops its request when it sees the acknowledge, and each ``clk`` side
    drops the acknowledge and returns to IDLE when it sees the request low.
@@ -426,16 +498,23 @@ top-hat partition, so a stage is never frozen when node 0 is not pending, and WR
 guards against a fault.
 
 A ring reset clears every request. A ``clk`` side already in HOLD or later finishes with the mark
-that comes, and the top-hat partition sends CANCEL when its request has fallen, so the engine is
-never half switched. A SWITCH is only sent when the request is still high, and then no ring reset
-has happened since the commit frame, and the guard has given every stage its holding copy.
+that comes. When the top-hat partition sees its request fall after its HOLD and before the launch,
+including the launch cycle, it sends a CANCEL mark and sets COMMIT_CANCELLED. A stage that had
+missed the commit frame then simply lets the mark pass. After the launch every stage finishes with
+its holding copy, so the engine is never half switched. A SWITCH is only sent when the request is
+still high, and then no ring reset has happened since the commit frame, and the guard has given
+every stage its holding copy.
 
 A core reset puts every ``clk`` side into CANCEL_CHECK and loads the default active registers.
-Staged registers are untouched. A stage whose request is still high acknowledges at once without
-copying. The top-hat partition, if its request is still high, sets COMMIT_CANCELLED and runs the
-guard and the drain again, and then sends a CANCEL mark. A stage that receives the commit frame
-only after the reset has ended thus still gets a mark to acknowledge. Stripes are held back until
-16 pad rows after that mark, as for any commit.
+Staged registers are untouched. A ``clk`` side whose request is low goes to IDLE. A stage whose
+request is still high acknowledges at once without copying. The top-hat partition, if its request
+is still high, sets COMMIT_CANCELLED, runs the guard and the drain again, sends a CANCEL mark and
+acknowledges when the mark returns. A stage that receives the commit frame only after the reset has
+ended thus still gets a mark to acknowledge. Stripes are held back from the reset until 16 pad rows
+have followed that mark, as for any commit.
+
+FLUSH crosses into the ``clk`` domain by its own four-phase request and acknowledge, so a ring
+reset cannot produce a false flush. A second FLUSH before the first has crossed is absorbed by it.
 
 Lag check
 ~~~~~~~~~
@@ -446,10 +525,19 @@ only if
 
     sum over the 4 stages of (h_max + 2) <= 128 rows (8,192 beats).
 
-Each stage's extra row covers |F_STAGE|, its 8-entry input buffer and the link register, which
-the RTL keeps at most 64 beats together. The spare of the four stages covers the 16-entry return
-buffer and the 3 station registers. Mode 0 and mode 3 never fail the check. For example h = 31 in
-all four stages gives 132 rows and is refused, and 31, 31, 31 and 25 give 126 rows and pass.
+The first real beat of a stripe returns only after stage 0 has taken the sum of the four stage
+lags in further beats, and all of them may be real beats held in the FIFO. The check gives each
+stage one row more than its 64 (h_max + 1), and that row covers |F_STAGE| with the stage's
+16-entry receiver and 2 link registers (44 + 16 + 2 = 62 <= 64 beats). The receivers, links,
+stations and the top-hat return buffer hold beats only in transit and drain whenever the input
+stalls, so only the stage lags must fit, and they come to at most 64 x 124 + 4 x 44 = 8,112 beats,
+80 below the FIFO depth. For example h = 31 in all four stages gives 132 rows and is refused, and
+31, 31, 31 and 25 give 126 rows and pass.
+
+Mode 0 and mode 3 never fail the check. There the count of beats in flight stops the input only at
+16,382 beats, while the four stages hold at most 4 x (64 x 32 + 44) = 8,368 beats and the transit
+buffers about 100 more. A set that the check would refuse in mode 1 or 2 therefore runs in mode 0
+without a stall.
 
 Clocks and resets
 -----------------
@@ -480,12 +568,23 @@ high from E4, and the logic leaves reset at E5.
 * Ring: a frame sampled at ``ring_in`` at E5 or later is taken, and one sampled at E4 or earlier is
   dropped with ``ring_out_valid`` at 0 (N_ring = 5).
 
+*Assertion.* Let E1 now be the first edge at which the falling pin is sampled low. The internal
+reset reaches the partitions after E4, their flops are cleared at E5, and the outputs above are 0
+from E5 on. ``s_axis_tready`` is a plain flop, so that no reset gating sits on the 400 ps input
+path, and it stays as it was until E5. A beat handshaken between the fall of the pin and E5 (about
+4 cycles) is taken and then lost with the rest of the pipeline. Frames on the ring in that window
+are lost in the same way.
+
 *Minimum length.* Each reset must be held for at least 8 cycles of its own clock, and the two may
 overlap in any way. The pulse passes the four register stages with its width unchanged, less up
 to one cycle for sampling an asynchronous pin, so every flop of the domain sees at least 7 reset
 edges. Every flop is cleared by one edge, and the 2-flop synchronisers of that domain, which are
 not reset, show current values of the other domain after 2 edges, so 7 edges cover both with
 margin.
+
+In a four-state simulation the synchronisers start unknown and hold X until they have sampled a
+defined value. There each reset must be asserted at least 3 cycles of the other clock before the
+other reset is released. Silicon is not affected.
 
 A core reset alone clears the pixel pipeline, the links, the return stations, the original delay
 and the ``clk``-domain sticky bits, cancels a commit in progress and loads the default active
@@ -505,9 +604,9 @@ stage staged CONTROL, CHORD         kept                      default           
 top-hat active mode, HEIGHT,        default (0)               kept, or the committed set    default
 THRESHOLD                                                     if a SWITCH mark has left
 top-hat staged registers, shadows   kept                      default                       default
-STATUS bits 2 to 8 (``clk``)        0, then                   kept                          0
-                                    COMMIT_CANCELLED if a
-                                    request was high
+STATUS bits 2 to 8 (``clk``)        0, then                   kept, and COMMIT_CANCELLED    0
+                                    COMMIT_CANCELLED if a     set if the reset cancels a
+                                    request was high          commit (see Commit)
 STATUS REFUSED, WRITE_REFUSED       kept                      0                             0
 ==================================  ========================  ============================  ===========
 
@@ -543,20 +642,20 @@ logic strip. The vertical layers give 27.8 tracks/um on M3 (0.036 um pitch) and 
 With the 25% global-route derate of the kit, 44.9 tracks/um become 33.7, so the channel needs
 534 / 33.7 = 15.9 um. We use at least 16 um.
 
-*Widths.* A stage has 12 banks and 6 channels, 12 x 16.72 + 6 x 16 = 296.6 um, so 300 um. The
-top-hat partition has 8 banks and 4 channels, 8 x 16.72 + 4 x 16 = 197.8 um, so 200 um.
+*Widths.* A stage with 4 chords has 12 banks and 6 channels, 12 x 16.72 + 6 x 16 = 296.6 um, so
+300 um, and the outline keeps that width at 3 chords, where 10 banks and 5 channels take 247.2 um.
+The top-hat partition has 8 banks and 4 channels, 8 x 16.72 + 4 x 16 = 197.8 um, so 200 um.
 
 *Heights from area.* Utilisation is cells plus macros over the core area, 53% in both partitions.
 
-* Stage macros: 12 x 1,404.5 + 4 x 102.1 = 17,262 um2. At 300 um width the height is
-  (17,262 + |STAGE_AREA|) / (0.53 x 300). The estimate of 14,000 scan flops (0.3645 um2 each) and
-  10,000 gates (about 0.11 um2) gives about 6,200 um2 and 148 um, so 150 um. The 300 x 150 outline
-  holds at most 0.53 x 45,000 - 17,262 = 6,588 um2 of cells.
+* Stage macros at 3 chords: 10 x 1,404.5 + 3 x 102.1 = 14,351 um2. At 300 um width the height is
+  (14,351 + |STAGE_AREA|) / (0.53 x 300). The 300 x 150 outline holds at most
+  0.53 x 45,000 - 14,351 = 9,499 um2 of cells.
 * Top-hat macros: 8 x 1,404.5 = 11,236 um2. The height is (11,236 + |TOPHAT_AREA|) / (0.53 x 200),
   and at most 150 um, which allows 4,664 um2 of cells.
 * The top's own |TOP_AREA| um2 stands in the channels and margins.
 
-*Inside a stage.* The 12 banks stand in one row along the north edge, in mirrored pairs with their
+*Inside a stage.* The 10 banks stand in one row along the north edge, in mirrored pairs with their
 pin sides facing a shared channel. The 4 input banks sit in the middle and each chord's two extrema
 banks above its logic. The register files stand in the logic strip along the south half. ``up_*``
 and ``ring_in_*`` are on the west edge, ``dn_*`` and ``ring_out_*`` on the east edge, ``clk`` and
@@ -670,9 +769,9 @@ partition may drop 1% from its M5 pins and the top 2% from its M9 straps to the 
 ================  ==========================  ===========
 partition         macros                      macro power
 ================  ==========================  ===========
-``morph_stage``   12 x 2.5 mW + 4 x 0.5 mW    32 mW
+``morph_stage``   10 x 2.5 mW + 3 x 0.5 mW    26.5 mW
 ``morph_tophat``  8 x 2.5 mW                  20 mW
-whole block       4 x 32 mW + 20 mW           148 mW
+whole block       4 x 26.5 mW + 20 mW         126 mW
 ================  ==========================  ===========
 
 The cell power comes from the activity of the sustained workload run.

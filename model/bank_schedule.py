@@ -9,6 +9,7 @@ WORDS = 16
 # Frame type u = index (mod 4) of the row word written in the frame. Chord c forward-reads
 # word u - c - FORWARD_OFFSET and pops word u - c - POP_OFFSET (mod 16). Its backward scan is in
 # local frame j = u - c - POP_OFFSET (mod 8) and reads the word pair ORDER[j] of the row.
+# The offsets of 3 and 4 chords are the RTL's: chord c runs its own word count at u + 4 - c.
 # Accesses: W row write, Fc forward read, Ec and Oc the even and odd backward word of chord c.
 
 NATURAL_ORDER = [(0, 1), (2, 3), (4, 5), (6, 7), (8, 9), (10, 11), (12, 13), (14, 15)]
@@ -35,10 +36,21 @@ FIVE_CHORD_ODD_FRAME = [
     ["O1", "E2", "O3", "E4"],
 ]
 
+
+def without_chords(frame, chords):
+    return [[name for name in names if name == "W" or int(name[1:]) < chords] for names in frame]
+
+
 SCHEDULES = {
+    3: {
+        "forward_offset": -4,
+        "pop_offset": -4,
+        "order": NATURAL_ORDER,
+        "frames": [without_chords(FOUR_CHORD_FRAME, 3)] * 4,
+    },
     4: {
-        "forward_offset": 1,
-        "pop_offset": 3,
+        "forward_offset": -4,
+        "pop_offset": -4,
         "order": NATURAL_ORDER,
         "frames": [FOUR_CHORD_FRAME] * 4,
     },
@@ -50,10 +62,11 @@ SCHEDULES = {
     },
 }
 
-# Extrema banks of one chord: pop, read-back of the row below, push of the pair read a frame earlier
-EXTREMA_POP_PHASE = 0
-EXTREMA_READBACK_PHASE = 1
-EXTREMA_PUSH_PHASE = 3
+# Extrema banks of one chord, as in the RTL: push of the pair read a frame earlier, pop, and
+# read-back of the row below
+EXTREMA_PUSH_PHASE = 1
+EXTREMA_POP_PHASE = 2
+EXTREMA_READBACK_PHASE = 3
 PUSH_DELAY_FRAMES = 1
 
 
@@ -220,7 +233,7 @@ def print_table(chords, schedule):
 
 def main():
     failed = False
-    for chords in (4, 5):
+    for chords in (3, 4, 5):
         schedule = SCHEDULES[chords]
         print_table(chords, schedule)
         errors = check_order(schedule["order"])
@@ -232,13 +245,13 @@ def main():
         errors += row_errors
         print("CHORDS = %d: push after pop by at least %d steps, pop after push by at least %d steps" % (chords, push_margin, pop_margin))
         print("CHORDS = %d: a backward read follows the write of its word by at least %d frames (R = h + 1)" % (chords, row_margin))
-        if chords == 4:
+        if chords in (3, 4):
             # the four-chord table must not depend on the pipeline offsets that the RTL picks
             for forward_offset in range(4):
                 for pop_offset in range(8):
                     trial = dict(schedule, forward_offset=forward_offset, pop_offset=pop_offset)
                     if check_input_banks(chords, trial):
-                        errors.append("CHORDS = 4 fails with forward offset %d, pop offset %d" % (forward_offset, pop_offset))
+                        errors.append("CHORDS = %d fails with forward offset %d, pop offset %d" % (chords, forward_offset, pop_offset))
         for line in errors[:20]:
             print("ERROR: " + line)
         if errors:
