@@ -34,6 +34,11 @@ OP_NOTE = 0x15
 OP_END = 0xFF
 MAGIC = 0x4D52
 
+# Ring expectation kinds
+EXPECT_REQUIRED = 1
+EXPECT_OPTIONAL = 2
+EXPECT_CANCEL_ORDER_FREE = 3
+
 READY_ALWAYS = 0
 READY_RANDOM = 1
 READY_HOLD = 2
@@ -174,14 +179,16 @@ class Case:
 
     # Ring
 
-    def ring(self, word, optional=False):
-        """optional: the response may be lost, for a frame that a ring reset can catch in flight."""
+    def ring(self, word, optional=False, kind=EXPECT_REQUIRED):
+        """optional: the response may be lost, for a frame that a ring reset can catch in flight.
+        kind EXPECT_CANCEL_ORDER_FREE: a top-hat STATUS read whose COMMIT_CANCELLED bit must agree
+        with the outcome of the last order-free stripe (set with the first, old set)."""
         response, mask = self.engine.frame(word)
         self.emit(OP_RING, b=word)
         if response is None:
             self.emit(OP_EXPECT)
         else:
-            self.emit(OP_EXPECT, aux=2 if optional else 1, a=mask & 0xFFFF, b=response)
+            self.emit(OP_EXPECT, aux=EXPECT_OPTIONAL if optional else kind, a=mask & 0xFFFF, b=response)
 
     def write(self, node, register, value):
         self.ring(mm.frame(mm.OP_WRITE, node, register, value))
@@ -219,16 +226,16 @@ class Case:
         self.sync()
         self.wait_clk(32)
 
-    def read_status(self):
-        self.read(0, mm.STATUS)
+    def read_status(self, kind=EXPECT_REQUIRED):
+        self.ring(mm.frame(mm.OP_READ, 0, mm.STATUS), kind=kind)
         self.sync()
 
     # Stream
 
     def send(self, beats):
         for data, tlast, tuser, gap in beats:
-            self.inputs.append((data, tlast, tuser, gap))
-            self.engine.beat(data, tlast, tuser)
+            kind = self.engine.beat(data, tlast, tuser)
+            self.inputs.append((data, tlast, tuser, gap, kind))
 
     def stripe(self, rows, **options):
         self.send(beats_of(rows, **options))
@@ -319,8 +326,10 @@ class Case:
                 out.write("%016x\n" % (code << 56 | aux << 48 | (a & 0xFFFF) << 32 | (b & 0xFFFFFFFF)))
         with open(os.path.join(folder, "input.hex"), "w") as out:
             out.write(GENERATED)
-            for data, tlast, tuser, gap in self.inputs:
-                out.write("%x\n" % (gap << 48 | tuser << 33 | tlast << 32 | data))
+            for data, tlast, tuser, gap, kind in self.inputs:
+                first = int(kind == mm.BEAT_FIRST)
+                dropped = int(kind == mm.BEAT_DROPPED)
+                out.write("%x\n" % (gap << 48 | dropped << 35 | first << 34 | tuser << 33 | tlast << 32 | data))
         with open(os.path.join(folder, "expect.hex"), "w") as out:
             out.write(GENERATED)
             for data, tuser, tlast in self.engine.output + self.alternatives:
@@ -350,77 +359,147 @@ def run_workload():
     return case
 
 
-def staircase(widths, heights):
-    """Chords ordered wide and flat to narrow and tall, so that each one shows in the union."""
-    return list(zip(sorted(widths, reverse=True), sorted(heights)))
-
-
-def chord_sweep_configs():
-    """Every odd width 1..63 once, in all four stages with erosion and dilation alternating;
-    every height 1..31 with a radius-15 disk in stage 0; single chords enabled alone."""
-    order = random.Random(17).sample(range(32), 32)
-    configs = []
-    for index in range(2):
-        stages = []
-        for stage in range(4):
-            first = index * 16 + stage * 4
-            op = mm.EROSION if (stage + index) % 2 == 0 else mm.DILATION
-            stages.append((op, staircase(order[first:first + 4], [0, 1, 2, 3])))
-        configs.append(make_registers(stages, mode=0, height=8, threshold=127))
-
-    heights = [[4, 10, 13, 15], [9, 11, 12, 14], [5, 6, 7, 8], [0, 1, 2, 3]]
-    stages = [(mm.EROSION, disk(15))]
-    for stage in range(1, 4):
-        widths = [order[stage * 4 + chord] % 16 for chord in range(4)]
-        op = mm.DILATION if stage % 2 else mm.EROSION
-        stages.append((op, staircase(widths, heights[stage])))
-    configs.append(make_registers(stages, mode=0, height=16, threshold=127))
-
-    configs.append(make_registers([(mm.EROSION, [None, None, (1, 1)]), (3, [(2, 2), (1, 1)]),
-                                   (mm.DILATION, [None, (3, 0)]), (mm.BYPASS, [(5, 5)])],
-                                  mode=0, height=6, threshold=100))
-    return configs
-
-
-def sweep_rows(rng, registers, height):
-    """Texture with single dark and bright pixels that step through the block phases of the
-    widest chord around each segment edge, one phase per row."""
+def diagonal_rows(rng, height, primary):
+    """Texture crossed at every segment edge by a one-pixel diagonal of the primary value, one
+    column further right each row, so that it meets every block phase of every width up to the
+    stripe height. A diagonal of the other extreme runs 32 columns away, wrapped inside the segment."""
     rows = texture(rng, height)
-    widths = [2 * (registers[node][1 + chord] & 0x1F) + 1
-              for node in range(1, 5) for chord in range(4)
-              if registers[node][mm.STAGE_CONTROL] >> (4 + chord) & 1]
-    span = max(widths + [3])
+    secondary = 255 - primary
     for y, row in enumerate(rows):
-        for number, edge in enumerate((0, 64, 128, 192, 256)):
-            x = edge + (y * 7 + number * 3) % (2 * span + 1) - span
+        for edge in (0, 64, 128, 192, 256):
+            x = edge - height // 2 + y
             if 0 <= x < mm.WIDTH:
-                row[x] = 0 if (y + number) % 2 else 255
-            if 0 <= x + span < mm.WIDTH:
-                row[x + span] = 255 if (y + number) % 2 else 0
+                row[x] = primary
+            other = edge - 32 + (x - edge + 64) % 64
+            if 0 <= other < mm.WIDTH and other != x:
+                row[other] = secondary
     return rows
 
 
-def run_chord_sweep():
-    case = Case("chord_sweep", 201, 65000)
-    configs = chord_sweep_configs()
-    case.configure(configs[0])
-    case.commit()
-    for index, registers in enumerate(configs):
-        height = registers[0][mm.TOPHAT_HEIGHT]
-        rows = sweep_rows(case.rng, registers, height)
+def chain(sizes, first_op, rotate, rng):
+    """One chord a stage, erosion and dilation alternating, on chord (stage + rotate) mod 3. The
+    other chords hold random sizes with their enable bits clear."""
+    ops = (first_op, mm.EROSION + mm.DILATION - first_op)
+    stages = []
+    for stage, (width, height) in enumerate(sizes):
+        chords = [None] * chords_built
+        chords[(stage + rotate) % chords_built] = ((width - 1) // 2, (height - 1) // 2)
+        stages.append((ops[stage % 2], chords))
+    registers = make_registers(stages, mode=0, threshold=rng.randint(20, 230))
+    for stage in range(mm.STAGES):
+        for chord in range(chords_built):
+            if not registers[1 + stage][mm.STAGE_CONTROL] >> (4 + chord) & 1:
+                registers[1 + stage][1 + chord] = mm.chord_register(rng.randint(0, 31), rng.randint(0, 15))
+    return registers
+
+
+# Width and height of the chord in stages 0 to 3. On a diagonal each erosion widens the band by
+# 2 (rx + ry) and each dilation narrows it by as much. The band stays between 1 and 63 pixels, so
+# bands never merge across a segment.
+WIDTH_CHAINS = [
+    [(63, 1), (61, 1), (59, 1), (57, 1)],
+    [(55, 1), (53, 1), (51, 1), (49, 1)],
+    [(47, 1), (45, 1), (43, 1), (41, 1)],
+    [(39, 1), (37, 1), (35, 1), (33, 1)],
+    [(31, 15), (29, 11), (27, 7), (25, 5)],
+    [(23, 5), (21, 3), (19, 1), (17, 1)],
+    [(15, 7), (13, 5), (11, 3), (9, 1)],
+    [(7, 9), (5, 7), (3, 5), (1, 3)],
+]
+
+HEIGHT_CHAINS = [
+    [(7, 31), (5, 29), (3, 27), (1, 25)],
+]
+
+
+def sweep_configs(chains, rng, rotate=0):
+    configs = []
+    for index, sizes in enumerate(chains):
+        first = mm.EROSION if index % 2 == 0 else mm.DILATION
+        registers = chain(sizes, first, index + rotate, rng)
+        # Rows enough for every block phase away from the stripe's top and bottom edges
+        rows = max(max(width + height - 1, 2 * height) for width, height in sizes)
+        registers[0][mm.TOPHAT_HEIGHT] = max(rows, 16)
+        configs.append((registers, 0 if first == mm.EROSION else 255))
+    return configs
+
+
+def run_configs(case, configs, rows_of):
+    """Each set runs on one stripe, and the next stripe is offered at once, so it waits in the input
+    buffer for the mark. Where the mark of the running set is back before half of its stripe is in,
+    the next set is committed in mid-stripe. Elsewhere it is committed after the stripe, because a
+    stripe whose input waits also holds back the mark ahead of it."""
+    case.configure(configs[0][0])
+    case.commit(settle=False)
+    case.sync()
+    stripes = [rows_of(registers, primary, registers[0][mm.TOPHAT_HEIGHT]) for registers, primary in configs]
+    for index, rows in enumerate(stripes):
         case.note()
-        case.stripe(rows[:height // 2])
-        if index + 1 < len(configs):
-            case.configure(configs[index + 1])
-            case.commit(settle=False)
-            case.stripe(rows[height // 2:], tuser=False)
+        last = index + 1 == len(stripes)
+        half = len(rows) // 2
+        lag = mm.EngineConfig(configs[index][0]).lag_rows()
+        if not last and lag + 2 <= 16 + half:
+            case.stripe(rows[:half])
             case.go()
-            case.sync()
             case.poll()
+            case.configure(configs[index + 1][0])
+            case.commit(settle=False)
+            case.stripe(rows[half:], tuser=False)
         else:
-            case.stripe(rows[height // 2:], tuser=False)
-            case.go()
+            case.stripe(rows)
+            if not last:
+                case.go()
+                case.poll()
+                case.configure(configs[index + 1][0])
+                case.commit(settle=False)
+        case.sync()
+    case.go()
     case.wait_out()
+
+
+def run_chord_sweep():
+    case = Case("chord_sweep", 201, 80000)
+    configs = sweep_configs(WIDTH_CHAINS, case.rng)
+    run_configs(case, configs, lambda registers, primary, height: diagonal_rows(case.rng, height, primary))
+    return case
+
+
+def disk_rows(rng, height):
+    """Scene with single dark pixels at the segment edges and between them, on rows 11 apart."""
+    rows = scene(rng, height)
+    for number, x in enumerate((0, 40, 64, 100, 127, 160, 192, 230, 255)):
+        y = 4 + (number * 11) % (height - 8)
+        rows[y][x] = 0
+    return rows
+
+
+def run_height_sweep():
+    case = Case("height_sweep", 251, 80000)
+    rng = case.rng
+    # Stages 1, 2 and 3 get chords 0, 1 and 2, which no width chain gives a height above 1
+    configs = sweep_configs(HEIGHT_CHAINS, rng, rotate=2)
+
+    # Radius-15 disk, then heights 21, 19 and 17
+    disk_set = make_registers([(mm.EROSION, disk(15)), (mm.DILATION, [None, (1, 10)]),
+                               (mm.EROSION, [None, None, (2, 9)]), (mm.DILATION, [(0, 8)])],
+                              mode=0, height=40, threshold=rng.randint(20, 230))
+    configs.append((disk_set, 0))
+
+    # Dilation with no chord enabled gives 0, so the white top-hat shows the original. The ring
+    # run has erosion with no chord.
+    stages = [(mm.BYPASS, [])] * mm.STAGES
+    stages[1] = (mm.DILATION, [])
+    registers = make_registers(stages, mode=1, height=4, threshold=rng.randint(20, 230))
+    for chord in range(chords_built):
+        registers[2][1 + chord] = mm.chord_register(rng.randint(0, 31), rng.randint(0, 15))
+    configs.append((registers, 0))
+
+    def rows_of(registers, primary, height):
+        if registers is disk_set:
+            return disk_rows(rng, height)
+        return diagonal_rows(rng, height, primary)
+
+    run_configs(case, configs, rows_of)
     return case
 
 
@@ -519,6 +598,26 @@ def run_commit():
     for node in range(5):
         case.read(node, mm.STATUS)
     case.sync()
+
+    # Exactly 128 rows (33 + 33 + 33 + 29) passes the check. The core reset first clears the
+    # LAG_REFUSED bit of the last commit, and a second one cuts the mark short, because it would
+    # need 128 rows to return.
+    case.note()
+    case.core_reset()
+    case.wait_clk(16)
+    limit = make_registers([(mm.EROSION, [(1, 15)]), (mm.DILATION, [(0, 2), (2, 15)]),
+                            (mm.EROSION, [(0, 4), (1, 1), (0, 15)]), (mm.DILATION, [(0, 13), (2, 12)])],
+                           mode=2, height=height, threshold=30)
+    case.configure(limit)
+    case.commit(settle=False)
+    case.wait_clk(400)
+    response, mask = case.engine.frame(mm.frame(mm.OP_READ, 0, mm.STATUS))
+    case.emit(OP_RING, b=mm.frame(mm.OP_READ, 0, mm.STATUS))
+    case.emit(OP_EXPECT, aux=EXPECT_REQUIRED, a=(mask | mm.LAG_REFUSED) & 0xFFFF, b=response)
+    case.sync()
+    case.core_reset(cancels_commit=True)
+    case.poll(nodes=range(5), tries=600)
+    case.read_status()
     return case
 
 
@@ -642,10 +741,18 @@ def resets_during_commits(case):
         if offset == 0:
             case.stripe(texture(case.rng, 2))
             case.go()
+            case.wait_out()
+            case.read_status()
+
+            # Clear the sticky bits, so that the next read shows this reset alone
+            case.core_reset()
+            case.wait_clk(16)
+            case.read_status()
         else:
             case.alternative(texture(case.rng, 2), old, new)
             case.go()
-        case.wait_out()
+            case.wait_out()
+            case.read_status(kind=EXPECT_CANCEL_ORDER_FREE)
         case.configure(old)
         case.commit()
 
@@ -658,9 +765,11 @@ def resets_during_commits(case):
     case.core_reset(ring_too=True)
     case.sync()
     case.poll(nodes=range(5), tries=600)
+    case.read_status()
     case.stripe(texture(case.rng, 2))
     case.flush()
     case.wait_out()
+    case.read_status()
 
 
 def run_malformed():
@@ -682,13 +791,22 @@ def run_malformed():
 
     # Normal stripe, then early tlast at beats 20 and 0
     case.stripe(rows[0:height])
+    case.go()
+    case.wait_out()
+    case.read_status()
     case.send(row_beats(rows[6], tuser=True) + row_beats(rows[7]) + row_beats(rows[8], tlast_at=20, count=21)
               + row_beats(rows[9]) + row_beats(rows[10], tlast_at=0, count=1) + row_beats(rows[11]))
+    case.go()
+    case.wait_out()
+    case.read_status()
 
     # Late tlast: ten extra beats, the tenth with tlast, are dropped
     case.send(row_beats(rows[12], tuser=True) + row_beats(rows[13], tlast_at=-1)
               + row_beats(rows[14], tlast_at=9, count=10))
     case.send(row_beats(rows[15]) + row_beats(rows[16]) + row_beats(rows[17]) + row_beats(rows[18]))
+    case.go()
+    case.wait_out()
+    case.read_status()
 
     # Late tlast ended by a tuser beat, which opens the next stripe early
     case.send(row_beats(rows[19], tuser=True) + row_beats(rows[20], tlast_at=-1)
@@ -698,6 +816,9 @@ def run_malformed():
     # tuser mid-row: the open row is filled and the stripe ends short
     case.send(row_beats(rows[25], tuser=True) + row_beats(rows[26]) + row_beats(rows[27])
               + row_beats(rows[28]) + row_beats(rows[29]) + row_beats(rows[30]))
+    case.go()
+    case.wait_out()
+    case.read_status()
 
     # Missing tuser
     case.stripe(rows[31:31 + height], tuser=False)
@@ -731,7 +852,7 @@ def run_stalls():
     case = Case("stalls", 701, 32000)
     height = 6
     registers = make_registers([(mm.EROSION, disk(3)), (mm.DILATION, disk(3)),
-                                (mm.EROSION, [(7, 0)]), (mm.DILATION, [(0, 5)])],
+                                (mm.EROSION, [(7, 0), (3, 2), (1, 4)]), (mm.DILATION, [(4, 0), (2, 3), (0, 5)])],
                                mode=1, height=height, threshold=40)
     case.configure(registers)
     case.commit()
@@ -794,6 +915,10 @@ def run_ring():
             case.write(node, register, value)
             case.read(node, register)
     case.sync()
+    for node in nodes:
+        for register in range(16):
+            case.read(node, register)
+    case.sync()
 
     # Frames that no node takes, and frames without an operation
     for hops in (5, 6, 7):
@@ -801,13 +926,19 @@ def run_ring():
         case.read(hops, 0)
         case.ring(mm.frame(mm.OP_NONE, hops, 3, 0xBEEF))
     case.ring(mm.frame(mm.OP_NONE, 0, 0, 0) | 1 << 28 | 0x5A5A)
+    for field in (0x01, 0x02, 0x04, 0x08, 0x10, 0x1F):
+        case.ring(mm.frame(mm.OP_NONE, 0, 0, 0) | field << 16)
+        case.ring(mm.frame(mm.OP_READ, 5 + field % 3, 0) | field << 16)
     case.sync()
 
     # A small set, committed and run; then refused frames while pending and the W1C status bit
-    # The last stage has no chord and gives 255 everywhere, so the black top-hat is 255 - o
+    # The last stage has sizes but no chord enabled and gives 255 everywhere, so the black
+    # top-hat is 255 - o
     registers = make_registers([(mm.EROSION, [(2, 1), (0, 3)]), (mm.DILATION, [(4, 0)]),
                                 (mm.DILATION, [(1, 1)]), (mm.EROSION, [])],
                                mode=2, height=5, threshold=200)
+    for chord in range(chords_built):
+        registers[4][1 + chord] = mm.chord_register(9 + 7 * chord, 15 - 4 * chord)
     case.configure(registers)
     case.commit(settle=False)
     case.write(0, mm.TOPHAT_THRESHOLD, 9)
@@ -831,6 +962,7 @@ def run_ring():
 RUNS = {
     "workload": run_workload,
     "chord_sweep": run_chord_sweep,
+    "height_sweep": run_height_sweep,
     "commit": run_commit,
     "resets": run_resets,
     "malformed": run_malformed,

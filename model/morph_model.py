@@ -51,6 +51,10 @@ MISSING_TUSER = 1 << 7
 FLUSHED = 1 << 8
 CLK_STICKY = 0x1FC
 
+# Input beat kinds
+BEAT_DROPPED = 1
+BEAT_FIRST = 2
+
 
 # REGISTER SETS
 
@@ -241,9 +245,10 @@ class Engine:
         self.pending = False
 
     def ring_reset(self, cancels_commit=False):
-        """cancels_commit: the reset came before the mark of the commit in flight was sent."""
+        """cancels_commit: node 0 had taken a commit and the reset came before its mark was sent."""
         if cancels_commit:
             self.active = self.before_commit
+            self.sticky |= COMMIT_CANCELLED
         self.staged = default_registers()
         self.shadow = default_registers()
         self.refused = False
@@ -331,19 +336,23 @@ class Engine:
     # Stream slave
 
     def beat(self, data, tlast, tuser):
+        """Returns BEAT_DROPPED for a beat that is taken and dropped, BEAT_FIRST for the first beat
+        of a stripe, else 0."""
         if self.dropping:
             if not tuser:
                 if tlast:
                     self.dropping = False
-                return
+                return BEAT_DROPPED
             self.dropping = False
         if tuser and self.open is not None:
             # With a height of 0, tuser at a row boundary is the normal end of a stripe
             if self.open.config.height != 0 or self.open.row:
                 self.sticky |= EARLY_TUSER
             self.end_stripe()
+        kind = 0
         if self.open is None:
             self.open = Stripe(EngineConfig(self.active))
+            kind = BEAT_FIRST
             if not tuser:
                 self.sticky |= MISSING_TUSER
         row = self.open.row
@@ -355,6 +364,7 @@ class Engine:
                 self.sticky |= LATE_TLAST
                 self.dropping = True
             self._end_row()
+        return kind
 
     def flush(self):
         if self.open is None:

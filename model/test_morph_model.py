@@ -216,6 +216,17 @@ class Ring(unittest.TestCase):
         self.assertEqual(engine.frame(mm.frame(mm.OP_READ, 0, 2))[0] & 0xFFFF, 0)
         self.assertEqual(engine.frame(mm.frame(mm.OP_READ, 6, 2))[0], mm.frame(mm.OP_READ, 1, 2))
 
+    def test_ring_reset_before_launch_cancels(self):
+        engine = mm.Engine()
+        engine.frame(mm.frame(mm.OP_WRITE, 1, mm.STAGE_CONTROL, mm.stage_control(mm.EROSION, 1)))
+        engine.frame(mm.frame(mm.OP_COMMIT, 0, 0))
+        engine.ring_reset(cancels_commit=True)
+        self.assertEqual(engine.active[1][mm.STAGE_CONTROL], 0)
+        self.assertEqual(engine.sticky, mm.COMMIT_CANCELLED)
+        self.assertEqual(engine.frame(mm.frame(mm.OP_READ, 0, mm.STATUS))[0] & 0xFFFF, mm.COMMIT_CANCELLED)
+        engine.core_reset()
+        self.assertEqual(engine.sticky, 0)
+
     def test_flush_acts_while_pending(self):
         engine = mm.Engine()
         engine.beat(0, 0, 1)

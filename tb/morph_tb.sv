@@ -28,6 +28,18 @@ module morph_tb;
 
     localparam [15:0] MAGIC = 16'h4D52;
 
+    localparam [7:0] EXPECT_NONE = 8'd0;
+    localparam [7:0] EXPECT_REQUIRED = 8'd1;
+    localparam [7:0] EXPECT_OPTIONAL = 8'd2;
+    localparam [7:0] EXPECT_CANCEL_ORDER_FREE = 8'd3;
+
+    // Ring cycles from the edge that samples ring_in to the edge that samples the frame on ring_out
+    localparam RING_LATENCY = 7;
+    localparam COMMIT_CANCELLED_BIT = 3;
+
+    // Clock cycles of the 16 pad rows that separate stripes
+    localparam PAD_ROWS_CYCLES = 16 * 64;
+
     localparam PROGRAM_DEPTH = 8192;
     localparam INPUT_DEPTH = 131072;
     localparam EXPECT_DEPTH = 131072;
@@ -200,8 +212,20 @@ module morph_tb;
     integer jump_in_done;
     integer jump_in_target;
     integer beats_accepted;
+    reg     previous_tready;
+    reg     previous_handshake;
+    integer last_real_accept_cycle;
+    integer stripe_reference_cycle;
+    integer beats_since_first;
+    integer core_release_cycle;
 
     initial begin
+        previous_tready = 1'b0;
+        previous_handshake = 1'b0;
+        last_real_accept_cycle = -100000;
+        stripe_reference_cycle = -100000;
+        beats_since_first = 3;
+        core_release_cycle = -100000;
         input_index = 0;
         input_limit = 0;
         input_gap = 0;
@@ -218,7 +242,33 @@ module morph_tb;
     end
 
     always @(posedge clk) begin
+        // The input buffer fills only by a transfer, so tready can fall only right after one
+        if (rst_n && core_running && previous_tready === 1'b1 && s_axis_tready === 1'b0 && !previous_handshake) begin
+            $display("ERROR: s_axis_tready fell without a transfer before it at cycle %0d (input %0d)",
+                     cycle, input_index);
+            report_error;
+        end
+        previous_handshake = s_axis_tvalid && s_axis_tready === 1'b1;
+        previous_tready = s_axis_tready;
+
         if (s_axis_tvalid && s_axis_tready === 1'b1) begin
+            // The first beat of a stripe leaves the 2-beat buffer only after 16 pad rows, so the
+            // beat two behind it cannot be taken earlier
+            if (input_memory[input_index][34]) begin
+                stripe_reference_cycle = (last_real_accept_cycle > core_release_cycle) ?
+                                         last_real_accept_cycle : core_release_cycle;
+                beats_since_first = 0;
+            end else if (beats_since_first < 3) begin
+                beats_since_first = beats_since_first + 1;
+                if (beats_since_first == 2 && cycle - stripe_reference_cycle < PAD_ROWS_CYCLES) begin
+                    $display("ERROR: input beat %0d taken at cycle %0d, %0d cycles after the previous stripe's last beat, before its 16 pad rows",
+                             input_index, cycle, cycle - stripe_reference_cycle);
+                    report_error;
+                end
+            end
+            if (!input_memory[input_index][35]) begin
+                last_real_accept_cycle = cycle;
+            end
             input_index = input_index + 1;
             beats_accepted = beats_accepted + 1;
             input_offering = 1'b0;
@@ -391,6 +441,14 @@ module morph_tb;
             report_error;
         end
 
+        if (m_axis_tvalid === 1'b1 && rst_n && output_index >= expected_total && alternative_left == 0
+            && expected_total > 0 && output_reported < MAX_REPORTED) begin
+            $display("ERROR: m_axis_tvalid high at cycle %0d with no beat left to expect (output %0d)",
+                     cycle, output_index);
+            output_reported = output_reported + 1;
+            report_error;
+        end
+
         // A stalled beat must stay offered and unchanged
         if (previous_stalled && rst_n && !core_held) begin
             if (m_axis_tvalid !== 1'b1) begin
@@ -478,7 +536,18 @@ module morph_tb;
     reg [31:0] ring_last_data;
     reg ring_matched;
 
+    // What each ring_in slot must give on ring_out: a frame, none, or either
+    reg [7:0] ring_in_kind;
+    reg [7:0] ring_slot_kind [0:15];
+    integer ring_edge;
+    integer slot;
+
     initial begin
+        ring_in_kind = EXPECT_NONE;
+        ring_edge = 0;
+        for (slot = 0; slot < 16; slot = slot + 1) begin
+            ring_slot_kind[slot] = EXPECT_NONE;
+        end
         ring_head = 0;
         ring_tail = 0;
         ring_required = 0;
@@ -498,6 +567,40 @@ module morph_tb;
     endfunction
 
     always @(posedge ring_clk) begin
+        // Frames in flight when the reset pin falls may be lost, and frames taken while it acts never leave
+        if (!ring_rst_n) begin
+            for (slot = 0; slot < 16; slot = slot + 1) begin
+                if (ring_slot_kind[slot] != EXPECT_NONE) begin
+                    ring_slot_kind[slot] = EXPECT_OPTIONAL;
+                end
+            end
+        end
+        if (!ring_released_once || !ring_rst_n || ring_edges_since_release < 4 || !ring_in_valid) begin
+            ring_slot_kind[ring_edge % 16] = EXPECT_NONE;
+        end else begin
+            ring_slot_kind[ring_edge % 16] = ring_in_kind;
+        end
+        if (ring_edge >= RING_LATENCY && ring_released_once) begin
+            case (ring_slot_kind[(ring_edge - RING_LATENCY) % 16])
+                EXPECT_NONE: begin
+                    if (ring_out_valid !== 1'b0) begin
+                        $display("ERROR: ring_out_valid is %b at cycle %0d in a slot with no frame", ring_out_valid, cycle);
+                        report_error;
+                    end
+                end
+                EXPECT_OPTIONAL: begin
+                end
+                default: begin
+                    if (ring_out_valid !== 1'b1) begin
+                        $display("ERROR: ring_out_valid is %b at cycle %0d, %0d ring cycles after a frame went in",
+                                 ring_out_valid, cycle, RING_LATENCY);
+                        report_error;
+                    end
+                end
+            endcase
+        end
+        ring_edge = ring_edge + 1;
+
         if (ring_held && ring_out_valid === 1'b1) begin
             $display("ERROR: ring_out_valid is high during ring reset at cycle %0d", cycle);
             report_error;
@@ -540,9 +643,20 @@ module morph_tb;
     // RING DRIVER
     task automatic ring_expect;
         input [7:0] kind;
-        input [31:0] expected;
-        input [15:0] mask;
+        input [31:0] expected_in;
+        input [15:0] mask_in;
+        reg [31:0] expected;
+        reg [15:0] mask;
         begin
+            expected = expected_in;
+            mask = mask_in;
+            if (kind == EXPECT_CANCEL_ORDER_FREE) begin
+                if (!alternative_main_ok && alternative_other_ok) begin
+                    expected[COMMIT_CANCELLED_BIT] = 1'b0;
+                end else if (alternative_main_ok == alternative_other_ok) begin
+                    mask[COMMIT_CANCELLED_BIT] = 1'b0;
+                end
+            end
             if (kind != 0) begin
                 ring_expect_word[ring_tail % RING_QUEUE] = expected;
                 ring_expect_mask[ring_tail % RING_QUEUE] = mask;
@@ -640,10 +754,12 @@ module morph_tb;
 
     task automatic drive_ring_frame;
         input [31:0] frame;
+        input [7:0] kind;
         begin
             after_ring_edge;
             ring_in_valid = 1'b1;
             ring_in_data = frame;
+            ring_in_kind = kind;
             // Keep valid up for the next frame when the program sends one straight after
             if (program_memory[program_counter][63:56] != OP_RING) begin
                 after_ring_edge;
@@ -716,7 +832,8 @@ module morph_tb;
                     expect_word = program_memory[program_counter];
                     program_counter = program_counter + 1;
                     ring_expect(expect_word[55:48], expect_word[31:0], expect_word[47:32]);
-                    drive_ring_frame(argument_b);
+                    drive_ring_frame(argument_b, (expect_word[55:48] == EXPECT_OPTIONAL) ? EXPECT_OPTIONAL :
+                                                 (expect_word[55:48] == EXPECT_NONE) ? EXPECT_NONE : EXPECT_REQUIRED);
                 end
                 OP_RING_SYNC: begin
                     ring_sync(argument_b);
@@ -730,6 +847,7 @@ module morph_tb;
                         after_ring_edge;
                         ring_in_valid = 1'b1;
                         ring_in_data = {3'd2, 1'b0, node_hops, 4'd15, 5'd0, 16'd0};
+                        ring_in_kind = EXPECT_REQUIRED;
                         after_ring_edge;
                         ring_in_valid = 1'b0;
                         ring_in_data = 32'd0;
@@ -758,6 +876,7 @@ module morph_tb;
                                  core_edges_since_assert, cycle);
                     end
                     core_released_once = 1'b1;
+                    core_release_cycle = cycle;
                     if (aux != 0) begin
                         // A beat is offered from before release; it must wait until the sixth edge
                         for (edge_index = 1; edge_index <= 6; edge_index = edge_index + 1) begin
@@ -800,6 +919,7 @@ module morph_tb;
                         ring_expect(expect_word[55:48], expect_word[31:0], expect_word[47:32]);
                         ring_in_valid = 1'b1;
                         ring_in_data = argument_b;
+                        ring_in_kind = (expect_word[55:48] == EXPECT_NONE) ? EXPECT_NONE : EXPECT_REQUIRED;
                         after_ring_edge;
                         ring_in_valid = 1'b0;
                         ring_in_data = 32'd0;
