@@ -1,0 +1,186 @@
+PARTITIONS := morph_stage morph_tophat
+LEVELS     := $(PARTITIONS) morph_top
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+BUILD     ?= $(CURDIR)/build
+
+# The platform overwrites DONT_USE_CELLS in its own config, so the list
+# goes on the command line. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Each level builds in a folder of its own, so levels run side by side.
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(BUILD)/$(1) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE)' \
+	PARTITION_BUILD=$(BUILD)
+
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+
+.PHONY: all synth floorplan place signoff clean $(LEVELS)
+all: place
+
+synth:     $(addprefix synth-,$(LEVELS))
+floorplan: $(addprefix floorplan-,$(LEVELS))
+place:     $(addprefix place-,$(LEVELS))
+
+# STAGES
+# make <stage>-<level> runs ORFS up to that stage. Each stage leaves its
+# database in the level's results folder, and a later run restarts from
+# the newest one that is still up to date.
+STAGES := synth floorplan place cts route finish
+
+define level_rules
+.PHONY: $(addsuffix -$(1),$(STAGES)) repair-$(1) clean-$(1) abstract-$(1) check-floorplan-$(1) layout-$(1)
+$(foreach stage,$(STAGES),$(stage)-$(1): $(if $(filter morph_top,$(1)),abstracts)
+	$$(call orfs,$(1)) $(stage)
+)
+# Setup repair after placement, to judge a level's timing before the tree.
+# It starts from the placed database as it stands, even if sources changed.
+repair-$(1): $(call results,$(1))/3_place.odb
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair
+$(call results,$(1))/3_place.odb:
+	$$(call orfs,$(1)) place
+
+clean-$(1):
+	rm -rf $(BUILD)/$(1)
+
+check-floorplan-$(1):
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+		FLOORPLAN_CHECK_DB=$$(abspath $$(or $$(DB),$(call results,$(1))/3_place.odb))
+
+layout-$(1):
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/layout_picture.tcl RUN_LOG_NAME_STEM=layout_picture \
+		LAYOUT_DB=$$(abspath $$(or $$(DB),$(call results,$(1))/3_place.odb)) \
+		LAYOUT_PNG=$(BUILD)/$(1)/layout.png LAYOUT_WIDTH=800
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# PARTITION VIEWS FOR THE TOP
+# One session per corner, because a view written with several corners
+# loaded takes the slow clock-to-output at the fast corner too.
+# ABSTRACT_SOURCE = 3_6_place_repair serves for a trial of the top.
+ABSTRACT_SOURCE ?= 3_6_place_repair
+abstract_orfs = $(call orfs,$(1)) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
+	run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=write_views
+
+define abstract_rules
+abstract-$(1): $(call results,$(1))/$(1).lef
+$(call results,$(1))/$(1).lef: $(call results,$(1))/$(ABSTRACT_SOURCE).odb
+	$$(call abstract_orfs,$(1)) CORNERS=slow
+	$$(call abstract_orfs,$(1)) CORNERS=fast
+$(call results,$(1))/3_6_place_repair.odb:
+	$(MAKE) repair-$(1)
+$(call results,$(1))/6_final.odb:
+	$(MAKE) finish-$(1)
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
+
+.PHONY: abstracts
+abstracts: $(addprefix abstract-,$(PARTITIONS))
+
+# SIGNOFF
+# Full build of every level from a clean checkout, then the sign-off
+# command on each level.
+signoff:
+	$(MAKE) ABSTRACT_SOURCE=6_final $(addprefix finish-,$(PARTITIONS))
+	$(MAKE) ABSTRACT_SOURCE=6_final abstracts
+	$(MAKE) finish-morph_top
+	status=0; \
+	for level in $(LEVELS); do \
+		signoff run signoff/$$level.toml || status=1; \
+	done; \
+	exit $$status
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+# ---------------------------------------------------------------------------
+# CI
+# make ci is the README's test command. Every step records PASS or FAIL in
+# build/ci/results.txt and keeps its log beside it, so one failing step hides
+# no other. The last line counts them. Steps run CI_JOBS at a time, and each
+# tool takes CI_THREADS threads. Mutants run on the partitions, whose draws
+# take about 6 minutes on 2 threads. The top's draw took 25 minutes, so it
+# is left to make signoff.
+CI_DIR     := $(BUILD)/ci
+CI_JOBS    ?= 3
+CI_THREADS ?= $(NUM_CORES)
+CI_MUTANTS ?= $(PARTITIONS)
+comma := ,
+
+# $(call ci_step,NAME,COMMAND)
+define ci_step
+	@if ( $(2) ) > $(CI_DIR)/$(1).log 2>&1; then \
+		echo "PASS $(1)" | tee -a $(CI_DIR)/results.txt; \
+	else \
+		echo "FAIL $(1) (log: $(CI_DIR)/$(1).log)" | tee -a $(CI_DIR)/results.txt; \
+	fi
+endef
+
+stage_placed = $(call results,morph_stage)/3_3_place_gp.odb
+
+.PHONY: ci ci-steps
+ci:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j$(CI_JOBS) ci-steps; \
+	echo "make ci took $$(( $$(date +%s) - start )) s"; \
+	passed=$$(grep -c '^PASS' $(CI_DIR)/results.txt); \
+	failed=$$(grep -c '^FAIL' $(CI_DIR)/results.txt); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$passed -gt 0
+
+# The main partition's placement is the longest chain, so it starts first
+ci-steps: ci-early-morph_stage ci-checked-morph_stage ci-floorplan-morph_stage \
+	$(addprefix ci-signoff-,$(LEVELS)) $(addprefix ci-mutants-,$(CI_MUTANTS)) \
+	ci-early-morph_tophat ci-early-morph_top
+
+# The partitions are black boxes in the top's synthesis, so CI builds it
+# without their views, from the memory views alone.
+ci_ram_views = $(FLOW_HOME)/platforms/asap7/$(1)/fakeram_256x128.$(2) $(FLOW_HOME)/platforms/asap7/$(1)/fakeregfile_32x46.$(2)
+ci_top_views = ADDITIONAL_LIBS='$(call ci_ram_views,lib/NLDM,lib)' ADDITIONAL_LEFS='$(call ci_ram_views,lef,lef)'
+
+# Sign-off on the sources, then mutants once that level's bench passes
+define ci_level_rules
+.PHONY: ci-signoff-$(1) ci-mutants-$(1) ci-synth-$(1) ci-early-$(1)
+ci-signoff-$(1):
+	$(call ci_step,signoff-$(1),signoff run signoff/$(1).toml --only lock$(comma)design$(comma)bench -j $(CI_THREADS) --out $(CI_DIR)/signoff-$(1))
+
+ci-mutants-$(1): ci-signoff-$(1)
+	$(call ci_step,mutants-$(1),grep -qx 'PASS signoff-$(1)' $(CI_DIR)/results.txt && signoff run signoff/$(1).toml --only mutants -j $(CI_THREADS) --out $(CI_DIR)/mutants-$(1))
+
+ci-synth-$(1):
+	$(call ci_step,synth-$(1),$(call orfs,$(1)) -j1 $(if $(filter morph_top,$(1)),$(ci_top_views)) $(call results,$(1))/1_2_yosys.v)
+endef
+$(foreach level,$(LEVELS),$(eval $(call ci_level_rules,$(level))))
+
+# Placement of the main partition and its own checks. ORFS runs serially
+# inside, because its rules race under a parallel make.
+.PHONY: ci-place-morph_stage ci-checked-morph_stage ci-floorplan-morph_stage
+ci-place-morph_stage: ci-synth-morph_stage
+	$(call ci_step,place-morph_stage,$(call orfs,morph_stage) -j1 $(stage_placed))
+
+ci-checked-morph_stage: ci-place-morph_stage
+	$(call ci_step,placed-morph_stage-func,CHECK_DB=$(stage_placed) CHECK_SDC=constraints/morph_stage_func.sdc \
+		openroad -no_init -no_splash -exit -threads $(CI_THREADS) constraints/check_placed.tcl)
+	$(call ci_step,placed-morph_stage-shift,CHECK_DB=$(stage_placed) CHECK_SDC=constraints/morph_stage_shift.sdc \
+		openroad -no_init -no_splash -exit -threads $(CI_THREADS) constraints/check_placed.tcl)
+
+ci-floorplan-morph_stage: ci-place-morph_stage
+	$(call ci_step,floorplan-morph_stage,$(MAKE) --no-print-directory check-floorplan-morph_stage DB=$(stage_placed))
+
+# Early sign-off: the placed database of the main partition, the
+# synthesised netlists of the other levels
+ci-early-morph_stage: ci-place-morph_stage
+	$(call ci_step,early-morph_stage,signoff run signoff/morph_stage.toml --early $(stage_placed) -j $(CI_THREADS) --out $(CI_DIR)/early-morph_stage)
+
+ci-early-morph_tophat: ci-synth-morph_tophat
+	$(call ci_step,early-morph_tophat,signoff run signoff/morph_tophat.toml --early $(call results,morph_tophat)/1_2_yosys.v -j $(CI_THREADS) --out $(CI_DIR)/early-morph_tophat)
+
+ci-early-morph_top: ci-synth-morph_top
+	$(call ci_step,early-morph_top,signoff run signoff/morph_top.toml --early $(call results,morph_top)/1_2_yosys.v \
+		-D stage=$(call results,morph_stage) -D tophat=$(call results,morph_tophat) -j $(CI_THREADS) --out $(CI_DIR)/early-morph_top)

@@ -1,0 +1,48 @@
+export PLATFORM = asap7
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+export FLOW_DIR
+
+# SOURCES AND CONSTRAINTS
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/$(DESIGN_NAME)_func.sdc
+
+# MACROS
+RAM_DIR = $(PLATFORM_DIR)
+export ADDITIONAL_LEFS += $(RAM_DIR)/lef/fakeram_256x128.lef \
+                          $(RAM_DIR)/lef/fakeregfile_32x46.lef
+export ADDITIONAL_LIBS += $(RAM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                          $(RAM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# SYNTHESIS
+# Synthesis maps at the slow corner. The stock adder map and ABC's inner
+# pass inside synth are dropped, because they were slow at this size.
+export CORNER = WC
+export ASAP7_USE_VT ?= LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS ?= -noabc
+export ABC_AREA ?= 0
+export SYNTH_HIERARCHICAL ?= 0
+
+# TIMING CORNERS FOR REPAIR
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN ?= 10
+export SETUP_SLACK_MARGIN ?= 0
+
+# FLOORPLAN
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export TAPCELL_TCL = $(PLATFORM_DIR)/openRoad/tapcell.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export MACRO_PLACE_HALO = 2.16 2.16
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/keepouts.tcl
+# Placement density allowed in the bank pin channels during global placement
+export CHANNEL_DENSITY ?= 10
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_done.tcl
+export SKIP_REPORT_METRICS ?= 1

@@ -1,0 +1,10 @@
+# Partial blockages over the bank pin channels steer global placement only.
+# The legaliser would take them as hard and fail on every cell that global
+# placement left inside, so they are removed here.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if { [$blockage getMaxDensity] > 0 } {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+source $::env(FLOW_DIR)/scan_stitch.tcl

@@ -1,0 +1,153 @@
+# Chains are stitched by location, one a clock domain: scan_in[0] and
+# scan_out[0] for clk, [1] for ring_clk. Each chain snakes through bands of
+# the core so that neighbouring flops follow each other.
+
+# Root port of a clock pin, through buffers, inverters and clock gates
+proc clock_root_port { iterm } {
+  set net [$iterm getNet]
+  for { set depth 0 } { $depth < 32 && $net != "NULL" } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver $candidate
+      }
+    }
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set next "NULL"
+    foreach input [[$driver getInst] getITerms] {
+      if { [$input isInputSignal] && [[$input getMTerm] getName] in { CLK A } } {
+        set next [$input getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc inst_centre { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# Net that feeds the chain from a scan input port, behind its port buffer
+proc scan_input_net { port } {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [[$inst getMaster] isCore] && [regexp {^BUF} [[$inst getMaster] getName]] } {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+# Drive a scan output port from the chain's last flop. The RTL ties it low,
+# so its tie cell (or the port buffer's input) is moved to the chain.
+proc drive_scan_output { port net } {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  foreach iterm [$port_net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if { [regexp {^BUF} $master_name] } {
+      set input [$inst findITerm A]
+      set tie_net [$input getNet]
+      $input disconnect
+      $input connect $net
+      remove_dangling_tie $tie_net
+      return
+    }
+    if { [regexp {^TIE} $master_name] } {
+      $bterm disconnect
+      $bterm connect $net
+      remove_dangling_tie $port_net
+      return
+    }
+  }
+  utl::error FLW 940 "Scan output $port is driven by neither a tie nor a port buffer."
+}
+
+proc remove_dangling_tie { net } {
+  if { [llength [$net getBTerms]] > 0 } {
+    return
+  }
+  set iterms [$net getITerms]
+  if { [llength $iterms] == 1 } {
+    set inst [[lindex $iterms 0] getInst]
+    if { [regexp {^TIE} [[$inst getMaster] getName]] } {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+proc stitch_chain { flops scan_in scan_out band } {
+  set keyed {}
+  foreach inst $flops {
+    lassign [inst_centre $inst] x y
+    set row [expr { $y / $band }]
+    set key [expr { $row % 2 == 0 ? $x : -$x }]
+    lappend keyed [list $row $key $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+
+  # A synchroniser's first stage must not end the chain, or the output
+  # port would carry a metastable value.
+  set last [lindex $ordered end]
+  if { [string match {*stage_first*} [$last getName]] } {
+    for { set index [expr { [llength $ordered] - 2 }] } { $index >= 0 } { incr index -1 } {
+      set candidate [lindex $ordered $index]
+      if { ![string match {*stage_first*} [$candidate getName]] } {
+        set ordered [lreplace $ordered $index $index]
+        lappend ordered $candidate
+        break
+      }
+    }
+  }
+
+  set previous [scan_input_net $scan_in]
+  foreach inst $ordered {
+    set scan_input [$inst findITerm SI]
+    if { [$scan_input getNet] != "NULL" } {
+      $scan_input disconnect
+    }
+    $scan_input connect $previous
+    set output [$inst findITerm QN]
+    if { [$output getNet] == "NULL" } {
+      $output connect [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_out"]
+    }
+    set previous [$output getNet]
+  }
+  drive_scan_output $scan_out $previous
+  utl::info FLW 941 "Chain $scan_in to $scan_out holds [llength $ordered] flops."
+}
+
+set block [ord::get_db_block]
+set band [expr { 10 * [$block getDbUnitsPerMicron] }]
+set domains [dict create clk {} ring_clk {}]
+foreach inst [$block getInsts] {
+  if { ![regexp {^SDFH} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set root [clock_root_port [$inst findITerm CLK]]
+  if { ![dict exists $domains $root] } {
+    utl::error FLW 942 "Scan flop [$inst getName] is clocked from '$root', not clk or ring_clk."
+  }
+  dict lappend domains $root $inst
+}
+stitch_chain [dict get $domains clk] {scan_in[0]} {scan_out[0]} $band
+stitch_chain [dict get $domains ring_clk] {scan_in[1]} {scan_out[1]} $band
