@@ -105,15 +105,18 @@ First review round
      - 12 banks in a 266 um row leave 10.9 um per shared pin channel for 534 nets, where about
        16 um is needed. The top-hat partition has 11.1 um.
      - high
-     - Pin channels of at least 16 um, a stage 300 um wide and the top-hat 200 um, die 1,460 x 170.
+     - Pin channels of at least 16 um (26.5 um in a stage at 3 chords, 16.5 um in the top-hat),
+       a stage 300 um wide and the top-hat 200 um, die 1,470.6 x 180.3.
      - global route of each partition with no overflow, congestion map kept
-     - open: placement run pending
+     - open: the global-route estimate after placement still overflows over the banks (stage
+       9,200, top-hat 17,267 with 10% placement density in the channels)
    * - R11
      - 266 x 150 um at 53% leaves 3,885 um2 for cells, and 10,240 scan flops alone take 3,732 um2.
      - high
-     - The outline follows from the counted area at 53%, about 300 x 150 um for a stage.
-     - utilisation check on the placed partitions
-     - open: placement run pending
+     - The outline follows from the counted area at 53%: 300.0 x 158.2 um for a stage core,
+       200.0 x 120.7 um for the top-hat core.
+     - utilisation check on the placed partitions (flow/check_floorplan.tcl)
+     - passing: 53.5% in the stage, 53.6% in the top-hat after placement
    * - R12
      - Stage 1 to stage 2 at FF. OCV on about 340 ps of non-common clock and the sender's 30 ps
        port-register offset leave 34 ps of hold uncovered.
@@ -121,7 +124,8 @@ First review round
      - Link hold budget of 102 ps less clock-to-Q, split between the sender's and the receiver's
        ``-min`` delays.
      - flat timing at FF across every link
-     - open: placement run pending
+     - open: partition SDCs carry the split (-30 ps and -52 ps); flat timing needs the routed
+       levels
    * - R13
      - One top tap for return stations spread from x = 193 to 1,297 um is at least 552 um from one
        of them, and top insertion reaches 660 ps.
@@ -129,7 +133,7 @@ First review round
      - The top's registers sit in one cluster beside the clock root, and the return path crosses
        the die in two repeated M6 hops.
      - tap report, flat insertion and skew at SS and FF
-     - open: placement run pending
+     - open: the cluster is placed beside the clock root; the H-tree is not built yet
 
 Second review round
 -------------------

@@ -1,10 +1,7 @@
 .. |F_STAGE| replace:: 44
-.. |STAGE_AREA| replace:: STAGE_AREA
-.. |STAGE_CELLS| replace:: STAGE_CELLS
-.. |TOPHAT_AREA| replace:: TOPHAT_AREA
-.. |TOPHAT_CELLS| replace:: TOPHAT_CELLS
-.. |TOP_AREA| replace:: TOP_AREA
-.. |TOP_CELLS| replace:: TOP_CELLS
+.. |STAGE_CELLS| replace:: 62,361
+.. |TOPHAT_CELLS| replace:: 10,823
+.. |TOP_CELLS| replace:: 378
 
 Taaffeite-MORPH specification
 =============================
@@ -613,27 +610,35 @@ STATUS REFUSED, WRITE_REFUSED       kept                      0                 
 Floorplan
 ---------
 
-The block is a strip about 8.6 times as long as it is tall, between the CNN accelerator to the north
+The block is a strip about 8.2 times as long as it is tall, between the CNN accelerator to the north
 and the NoC to the south. The partitions follow the data flow from west to east.
 
 .. code-block:: text
 
-   +-----------------------------------------------------------------------------+
-   |  +----------+ +-------------+ +-------------+ +-------------+ +-------------+ |
-   |  | u_tophat | |  u_stage0   | |  u_stage1   | |  u_stage2   | |  u_stage3   | |
-   |  | 200x150  | |  300 x 150  | |  300 x 150  | |  300 x 150  | |  300 x 150  | |
-   |  +----------+ +-------------+ +-------------+ +-------------+ +-------------+ |
-   +-----------------------------------------------------------------------------+
-       stream pins                clk, rst_n, top cluster (x = 730)      not to scale
+   +-------------------------------------------------------------------------------+
+   |              +-------------+ +-------------+ +-------------+ +-------------+ |
+   |  +---------+ |  u_stage0   | |  u_stage1   | |  u_stage2   | |  u_stage3   | |
+   |  |u_tophat | | 302 x 160   | | 302 x 160   | | 302 x 160   | | 302 x 160   | |
+   |  |202 x 123| |             | |             | |             | |             | |
+   |  +---------+ +-------------+ +-------------+ +-------------+ +-------------+ |
+   +-------------------------------------------------------------------------------+
+       stream pins                    clk, rst_n, top cluster          not to scale
 
-=====================  ================  ===============================================
-item                   size (um)         place
-=====================  ================  ===============================================
-die                    1,460 x 170
-``u_tophat``           200 x 150         x = 10, y = 10
-``u_stage0..3``        300 x 150 each    x = 220, 530, 840, 1150, y = 10
-channels and margins   10                between partitions and on all four sides
-=====================  ================  ===============================================
+=====================  ======================  ===============================================
+item                   size (um)               place (lower left, um)
+=====================  ======================  ===============================================
+die                    1,470.612 x 180.28
+``u_tophat``           202.176 x 122.85        x = 9.984, y = 9.984
+``u_stage0..3``        302.184 x 160.38 each   x = 222.144, 534.288, 846.432, 1,158.576, y = 9.984
+channels and margins   9.984                   between partitions, west, south and over the stages
+=====================  ======================  ===============================================
+
+Each partition is its core and a margin of 1.08 um that keeps cells off its pins. The north
+margin over the stages is 9.92 um and the east margin 9.85 um. Over the top-hat partition the top
+has 47.4 um of free height, because the die height follows the stage and the top-hat partition is
+shorter at the same utilisation. Matching the heights would drop the top-hat partition to about
+40% utilisation, so we keep 53% and leave that area to the top. This margin misses the target of
+at most 10 um for top channels and stays open.
 
 *Pin channels.* A fakeram_256x128 is 16.72 x 84 um with its 267 signal pins on the left edge in
 M4. Two banks face each other across a shared channel, which must let 534 nets turn south to the
@@ -642,18 +647,30 @@ logic strip. The vertical layers give 27.8 tracks/um on M3 (0.036 um pitch) and 
 With the 25% global-route derate of the kit, 44.9 tracks/um become 33.7, so the channel needs
 534 / 33.7 = 15.9 um. We use at least 16 um.
 
-*Widths.* A stage with 4 chords has 12 banks and 6 channels, 12 x 16.72 + 6 x 16 = 296.6 um, so
-300 um, and the outline keeps that width at 3 chords, where 10 banks and 5 channels take 247.2 um.
-The top-hat partition has 8 banks and 4 channels, 8 x 16.72 + 4 x 16 = 197.8 um, so 200 um.
+*Widths.* A stage with 4 chords would have 12 banks and 6 channels, 12 x 16.72 + 6 x 16 =
+296.6 um, so 300 um. We keep that width at 3 chords, where the 10 banks leave 5 channels of
+26.5 um each, because the extra width lowers the height and the channels were the congested part
+of the first placements. The top-hat partition has 8 banks and 4 channels,
+8 x 16.72 + 4 x 16 = 197.8 um, so 200 um, and its channels are 16.5 um.
 
 *Heights from area.* Utilisation is cells plus macros over the core area, 53% in both partitions.
+The cell area is the first synthesis in the flow plus the growth of every flop when it becomes a
+scan flop (0.0729 um2 from DFFHQNx1 to SDFHx1).
 
-* Stage macros at 3 chords: 10 x 1,404.5 + 3 x 102.1 = 14,351 um2. At 300 um width the height is
-  (14,351 + |STAGE_AREA|) / (0.53 x 300). The 300 x 150 outline holds at most
-  0.53 x 45,000 - 14,351 = 9,499 um2 of cells.
-* Top-hat macros: 8 x 1,404.5 = 11,236 um2. The height is (11,236 + |TOPHAT_AREA|) / (0.53 x 200),
-  and at most 150 um, which allows 4,664 um2 of cells.
-* The top's own |TOP_AREA| um2 stands in the channels and margins.
+=====================================  ==================  ==================
+item                                   ``morph_stage``     ``morph_tophat``
+=====================================  ==================  ==================
+cells at first synthesis               62,361              10,823
+flip-flops                             18,881              1,946
+standard-cell area (um2)               9,437.6             1,390.5
+with scan flops (um2)                  10,814.0            1,532.4
+macro area (um2)                       14,351.2            11,235.8
+core at 53% (um2)                      47,481              24,091
+core width x height (um)               300.024 x 158.22    200.016 x 120.69
+=====================================  ==================  ==================
+
+The core heights are rounded to whole rows of 0.27 um. The top's own logic is 378 cells
+(148 flops, 59.4 um2), which stands in the channels and margins.
 
 *Inside a stage.* The 10 banks stand in one row along the north edge, in mirrored pairs with their
 pin sides facing a shared channel. The 4 input banks sit in the middle and each chord's two extrema
@@ -666,7 +683,7 @@ stream ports are on its south edge at its west end, above the top stream pins. `
 ``ret_*`` are on its east edge.
 
 *Top pins.* Stream on the south edge below the top-hat partition. ``clk`` and ``rst_n`` at
-mid-south (x = 730). Ring entry, ``ring_clk`` and ``ring_rst_n`` on the west edge, ring exit on
+mid-south (x = 735). Ring entry, ``ring_clk`` and ``ring_rst_n`` on the west edge, ring exit on
 the east edge. Scan on the south edge.
 
 *Top cluster.* The return stations, the reset synchronisers and distribution registers stand in one
@@ -691,8 +708,8 @@ buffers stand in channels and margins only, because the partitions cover the res
 the ``clk`` pin of each partition and one for the top cluster, whose small tree is built by CTS to
 the internal latency of a partition.
 
-From the root at x = 730 the tree branches west to the channel at x = 215 and east to the channel
-at x = 1145, and each of these branches feeds its two nearer taps. The taps of stage 1 and of the
+From the root at x = 735 the tree branches west to the channel at x = 217 and east to the channel
+at x = 1,154, and each of these branches feeds its two nearer taps. The taps of stage 1 and of the
 cluster are fed near the root through a delay-matched branch. The longest route is about 620 um.
 
 ==============================  ==========================================================
@@ -750,9 +767,11 @@ hold uncertainty                                         8
 total, less clock-to-Q                                   102
 =======================================================  ======
 
-With about 45 ps clock-to-Q at FF, 57 ps of path delay is left. The sender's ``-min`` output
+The fastest clock-to-Q of a scan flop at FF is 21 ps (SDFHx1 in SLVT), or 20 ps after the 5%
+early derate, so the two sides must add 82 ps of delay together. The sender's ``-min`` output
 delay of -30 ps covers its own port-register offset, and the receiver's ``-min`` input delay of
--27 ps makes it add the rest before its input register. Flat timing at FF checks every link.
+-52 ps makes it add the rest before its input register. The same split holds for the credits and
+for the return link. Flat timing at FF checks every link.
 
 Power grid
 ----------
