@@ -1,0 +1,33 @@
+Runs
+====
+
+One row a run that decided something. Slack is at SS (``ss`` Liberty, 5% OCV, 25 ps setup
+uncertainty) with ideal clocks, from the flow's own timer after placement, before the clock
+tree. Overflow is the global-route estimate after placement. No run has reached detailed
+routing, so there is no DRC count yet.
+
+==========================  ================  ============  ========  ========  ====  ========  ===  ===========
+run                         level             stage         WNS (ps)  TNS (ps)  hold  overflow  DRC  area (um2)
+==========================  ================  ============  ========  ========  ====  ========  ===  ===========
+first synthesis, 4 chords   ``morph_stage``   place+repair  +4.5      0         --    --        --   11,629
+place, no channel blockage  ``morph_stage``   place         --        --        --    42,090    --   --
+place, 30% channel density  ``morph_stage``   place         --        --        --    30,018    --   --
+place, 10% channel density  ``morph_stage``   place+repair  +0.9      0         --    9,200     --   25,411
+first synthesis             ``morph_tophat``  place+repair  +73.4     0         --    --        --   about 1,180
+place, 30% channel density  ``morph_tophat``  place         --        --        --    43,155    --   --
+place, 10% channel density  ``morph_tophat``  place+repair  +12.3     0         --    17,267    --   12,950
+placed trial                ``morph_top``     place+repair  -1,072.6  -7,826.7  --    --        --   219,248
+==========================  ================  ============  ========  ========  ====  ========  ===  ===========
+
+Area is the flow's design area (cells and macros) after repair; for the first syntheses it is the
+standard-cell area alone. Hold is not judged before the clock tree.
+
+Records:
+
+* ``2026-12-25-first-synthesis.rst``: cell counts and the choice of ``CHORDS = 3``
+* ``2026-12-25-link-credits.rst``: the row rate from 88 to 64 cycles
+* ``2026-12-25-partition-placement.rst``: bank pin channels and setup at placement
+* ``2026-12-25-top-trial.rst``: the placed trial of the top and why it misses
+
+Pictures of the placed levels: ``morph_stage_placed.png``, ``morph_tophat_placed.png``,
+``morph_top_placed.png``.
