@@ -60,6 +60,13 @@ Open:
   and the in-flight count of mode 0 are not caught by a short test (the bars are met)
 - coverage (99.8% of lines and branches) is measured but not yet in CI, since the RTL is not
   frozen
+- the stream ports are timed from the mean register arrival (`at_mean_arrival`), while the
+  specification times them from the `clk` pin; no check of the 463 ps from the pin exists yet
+- the top places `u_return_station0` between stages 2 and 3 (three hops), where the
+  specification plans two hops with both stations in the south cluster
+- views: only slow and fast Liberty of the partitions are written (the top's configuration
+  also names a typical view), there is no target for the top's own LEF and Liberty, and the
+  assembled GDS is not built
 
 ## Running it
 
