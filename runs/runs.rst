@@ -6,21 +6,24 @@ uncertainty) with ideal clocks, from the flow's own timer after placement, befor
 tree. Overflow is the global-route estimate after placement. No run has reached detailed
 routing, so there is no DRC count yet.
 
-==========================  ================  ============  ========  ========  ====  ========  ===  ===========
-run                         level             stage         WNS (ps)  TNS (ps)  hold  overflow  DRC  area (um2)
-==========================  ================  ============  ========  ========  ====  ========  ===  ===========
-first synthesis, 4 chords   ``morph_stage``   place+repair  +4.5      0         --    --        --   11,629
-place, no channel blockage  ``morph_stage``   place         --        --        --    42,090    --   --
-place, 30% channel density  ``morph_stage``   place         --        --        --    30,018    --   --
-place, 10% channel density  ``morph_stage``   place+repair  +0.9      0         --    9,200     --   25,411
-first synthesis             ``morph_tophat``  place+repair  +73.4     0         --    --        --   about 1,180
-place, 30% channel density  ``morph_tophat``  place         --        --        --    43,155    --   --
-place, 10% channel density  ``morph_tophat``  place+repair  +12.3     0         --    17,267    --   12,950
-placed trial                ``morph_top``     place+repair  -1,072.6  -7,826.7  --    --        --   219,248
-==========================  ================  ============  ========  ========  ====  ========  ===  ===========
+==========================  ================  ==================  ========  =========  =========  =============  ===  ===========
+run                         level             stage               WNS (ps)  TNS (ps)   hold (ps)  overflow       DRC  area (um2)
+==========================  ================  ==================  ========  =========  =========  =============  ===  ===========
+first synthesis, 4 chords   ``morph_stage``   place+repair        +4.5      0          --         --             --   11,629
+place, no channel blockage  ``morph_stage``   place               --        --         --         42,090         --   --
+place, 30% channel density  ``morph_stage``   place               --        --         --         30,018         --   --
+place, 10% channel density  ``morph_stage``   place+repair        +0.9      0          --         9,200          --   25,411
+first synthesis             ``morph_tophat``  place+repair        +73.4     0          --         --             --   about 1,180
+place, 30% channel density  ``morph_tophat``  place               --        --         --         43,155         --   --
+place, 10% channel density  ``morph_tophat``  place+repair        +12.3     0          --         17,267         --   12,950
+placed trial                ``morph_top``     place+repair        -1,072.6  -7,826.7   --         --             --   219,248
+stock tree trial            ``morph_stage``   tree, global route  -443.3    -14,036.7  -596.0     not converged  --   --
+==========================  ================  ==================  ========  =========  =========  =============  ===  ===========
 
 Area is the flow's design area (cells and macros) after repair; for the first syntheses it is the
-standard-cell area alone. Hold is not judged before the clock tree.
+standard-cell area alone. Hold is not judged before the clock tree. The
+stock tree trial was stopped in global routing, so its last slack is from the repair after the
+tree.
 
 Records:
 
@@ -28,6 +31,8 @@ Records:
 * ``2026-12-25-link-credits.rst``: the row rate from 88 to 64 cycles
 * ``2026-12-25-partition-placement.rst``: bank pin channels and setup at placement
 * ``2026-12-25-top-trial.rst``: the placed trial of the top and why it misses
+* ``2026-12-25-stage-stock-tree-trial.rst``: the stage through the stock clock tree, stopped
+  in global routing
 
 Pictures of the placed levels: ``morph_stage_placed.png``, ``morph_tophat_placed.png``,
 ``morph_top_placed.png``.
