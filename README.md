@@ -49,7 +49,10 @@ Open:
 - clock trees (the H-tree at the top, SRAM clock offsets in the partitions), routing, GDS,
   abstracts from routed partitions, and a whole `signoff run` at every level
 - global-route overflow over the bank rows (stage 9,200, top-hat 17,267 in the placement
-  estimate)
+  estimate); a trial of the stage through the stock clock tree did not converge in global
+  routing, on the input banks' read data, and missed hold on the link inputs because the flow
+  does not yet read the port budgets again after the tree
+  (`runs/2026-12-25-stage-stock-tree-trial.rst`)
 - the top trial misses setup on reset distribution, scan ports timed at 888 ps and the return
   path (see `runs/2026-12-25-top-trial.rst`)
 - the area above the top-hat partition (47.4 um) misses the 10 um channel target, because the
