@@ -102,13 +102,12 @@ clean:
 # make ci is the README's test command. Every step records PASS or FAIL in
 # build/ci/results.txt and keeps its log beside it, so one failing step hides
 # no other. The last line counts them. Steps run CI_JOBS at a time, and each
-# tool takes CI_THREADS threads. Mutants run on the partitions, whose draws
-# take about 6 minutes on 2 threads. The top's draw took 25 minutes, so it
-# is left to make signoff.
+# tool takes CI_THREADS threads. Mutants run at every level; the top's draw
+# is the longest (about 12 minutes on 4 threads), so it starts early.
 CI_DIR     := $(BUILD)/ci
 CI_JOBS    ?= 3
 CI_THREADS ?= $(NUM_CORES)
-CI_MUTANTS ?= $(PARTITIONS)
+CI_MUTANTS ?= $(LEVELS)
 comma := ,
 
 # $(call ci_step,NAME,COMMAND)
@@ -134,8 +133,8 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0 -a $$passed -gt 0
 
-# The main partition's placement is the longest chain, so it starts first
-ci-steps: ci-early-morph_stage ci-checked-morph_stage ci-floorplan-morph_stage \
+# The main partition's placement and the top's mutants are the longest chains, so they start first
+ci-steps: ci-early-morph_stage ci-mutants-morph_top ci-checked-morph_stage ci-floorplan-morph_stage \
 	$(addprefix ci-signoff-,$(LEVELS)) $(addprefix ci-mutants-,$(CI_MUTANTS)) \
 	ci-early-morph_tophat ci-early-morph_top
 

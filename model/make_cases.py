@@ -226,6 +226,13 @@ class Case:
         self.sync()
         self.wait_clk(32)
 
+    def read_pending(self, node):
+        """STATUS read that must show pending, with the clk-domain bits of node 0 left open."""
+        word = mm.frame(mm.OP_READ, node, mm.STATUS)
+        response, mask = self.engine.frame(word)
+        self.emit(OP_RING, b=word)
+        self.emit(OP_EXPECT, aux=EXPECT_REQUIRED, a=(mask | mm.PENDING) & 0xFFFF, b=response | mm.PENDING)
+
     def read_status(self, kind=EXPECT_REQUIRED):
         self.ring(mm.frame(mm.OP_READ, 0, mm.STATUS), kind=kind)
         self.sync()
@@ -542,13 +549,16 @@ def run_commit():
     case.poll()
     case.ready(READY_ALWAYS)
 
-    # Refused for lag: four stages at h = 31 with the white top-hat; the old set keeps running
+    # Refused for lag: four stages at h = 31 with the white top-hat; the old set keeps running.
+    # The tall chord is chord 0 in stages 0 and 3 and chord 1 in stages 1 and 2, so the check
+    # must read every chord register and every bit of its ry.
     case.note()
     case.stripe(stripes[4][:4])
     case.go()
-    too_long = make_registers([(mm.EROSION, [(1, 15)]), (mm.DILATION, [(2, 15)]),
-                               (mm.EROSION, [(0, 15)]), (mm.DILATION, [(1, 15)])],
+    too_long = make_registers([(mm.EROSION, [(1, 15)]), (mm.DILATION, [None, (2, 15)]),
+                               (mm.EROSION, [None, (0, 15)]), (mm.DILATION, [(1, 15)])],
                               mode=1, height=height, threshold=30)
+    tall_register = {2: 2, 3: 2, 4: 1}
     case.configure(too_long)
     case.commit(settle=False)
     case.stripe(stripes[4][4:], tuser=False)
@@ -563,7 +573,7 @@ def run_commit():
     # write and a second commit are refused and leave no trace.
     case.note()
     for node in (2, 3, 4):
-        case.write(node, 1, mm.chord_register(1, 0))
+        case.write(node, tall_register[node], mm.chord_register(1, 0))
     case.sync()
     case.commit(settle=False)
     case.write(1, 1, mm.chord_register(1, 0))
@@ -588,7 +598,7 @@ def run_commit():
     # not the refused write (h = 1, which would pass at 102 rows)
     case.note()
     for node in (2, 3, 4):
-        case.write(node, 1, mm.chord_register(1, 15))
+        case.write(node, tall_register[node], mm.chord_register(1, 15))
     case.sync()
     case.commit()
     case.read_status()
@@ -605,10 +615,28 @@ def run_commit():
     case.note()
     case.core_reset()
     case.wait_clk(16)
+    # Stage 3 keeps its chords 0 and 2 disabled at ry 15, which must not count.
     limit = make_registers([(mm.EROSION, [(1, 15)]), (mm.DILATION, [(0, 2), (2, 15)]),
-                            (mm.EROSION, [(0, 4), (1, 1), (0, 15)]), (mm.DILATION, [(0, 13), (2, 12)])],
+                            (mm.EROSION, [(0, 4), (1, 1), (0, 15)]), (mm.DILATION, [None, (2, 13)])],
                            mode=2, height=height, threshold=30)
-    case.configure(limit)
+    limit[4][1] = mm.chord_register(0, 15)
+    limit[4][3] = mm.chord_register(5, 15)
+    commit_at_limit(case, limit)
+
+    # 128 rows again, now with the short stage in stage 2 and its disabled chord 1 at ry 15
+    case.note()
+    limit = make_registers([(mm.DILATION, [None, None, (3, 15)]), (mm.EROSION, [(2, 15)]),
+                            (mm.DILATION, [(1, 13)]), (mm.EROSION, [None, (0, 15)])],
+                           mode=1, height=height, threshold=30)
+    limit[3][2] = mm.chord_register(4, 15)
+    commit_at_limit(case, limit)
+    return case
+
+
+def commit_at_limit(case, registers):
+    """Commit a set of exactly 128 rows, check that it passes, and cut its mark short with a core
+    reset, because it would need 128 rows to return."""
+    case.configure(registers)
     case.commit(settle=False)
     case.wait_clk(400)
     response, mask = case.engine.frame(mm.frame(mm.OP_READ, 0, mm.STATUS))
@@ -618,7 +646,6 @@ def run_commit():
     case.core_reset(cancels_commit=True)
     case.poll(nodes=range(5), tries=600)
     case.read_status()
-    return case
 
 
 def run_resets():
@@ -756,6 +783,26 @@ def resets_during_commits(case):
         case.configure(old)
         case.commit()
 
+    # Ring reset while the commit waits for the open stripe to end. Every clk side is still busy
+    # and keeps its node pending, and the stripe then ends under the old set with a CANCEL mark.
+    case.note()
+    _, new = reset_sets(case.rng, 26)
+    case.configure(new)
+    rows = texture(case.rng, 2)
+    case.stripe(rows[:1])
+    case.commit(settle=False)
+    case.emit(OP_WAIT_RING, b=40)
+    case.ring_reset(cancels_commit=True)
+    case.engine.pending = True
+    for node in range(5):
+        case.read_pending(node)
+    case.sync()
+    case.stripe(rows[1:], tuser=False)
+    case.go()
+    case.poll(nodes=range(5), tries=600)
+    case.wait_out()
+    case.read_status()
+
     # Both together
     case.note()
     _, new = reset_sets(case.rng, 30)
@@ -843,6 +890,16 @@ def run_malformed():
     case.stripe(more[0:4])
     case.stripe(more[4:9])
     case.flush()
+    case.wait_out()
+    case.read_status()
+
+    # With HEIGHT = 1 the stripe ends after its one row and drains with no further input
+    case.note()
+    case.write(0, mm.TOPHAT_HEIGHT, 1)
+    case.sync()
+    case.commit()
+    case.stripe(texture(case.rng, 1))
+    case.go()
     case.wait_out()
     case.read_status()
     return case
