@@ -59,8 +59,12 @@ Open:
   top-hat partition is shorter than a stage at 53%
 - the engine is about twice the planned cell count even at the smallest accepted `CHORDS`;
   every flop maps to `DFFHQNx1` and adds an inverter
-- mutant survivors: a few mutants in idle register-file writes, the returned mark's cancel bit
-  and the in-flight count of mode 0 are not caught by a short test (the bars are met)
+- mutant survivors (the bars are met: stage 30 of 30, top-hat 27 of 30 and 20 of 20 in
+  control logic, top 26 of 30 and 16 of 20): the returned mark's cancel bit, which the top-hat
+  partition does not read; the in-flight count of modes 0 and 3, visible only beyond 8,192
+  beats in flight; a reduced read-ahead of the original delay, which changes no output at
+  these rates; register updates of stage 3 on cycles without a step; and a stage 1 chord
+  forcing its popped value to neutral, not analysed yet
 - coverage (99.8% of lines and branches) is measured but not yet in CI, since the RTL is not
   frozen
 - the stream ports are timed from the mean register arrival (`at_mean_arrival`), while the
