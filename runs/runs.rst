@@ -31,6 +31,7 @@ Records:
 * ``2026-12-25-link-credits.rst``: the row rate from 88 to 64 cycles
 * ``2026-12-25-partition-placement.rst``: bank pin channels and setup at placement
 * ``2026-12-25-top-trial.rst``: the placed trial of the top and why it misses
+* ``2026-12-25-own-checks.rst``: the project's own checks on bad inputs
 * ``2026-12-25-stage-stock-tree-trial.rst``: the stage through the stock clock tree, stopped
   in global routing
 
