@@ -46,3 +46,15 @@ export CHANNEL_DENSITY ?= 10
 # PLACEMENT
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_done.tcl
 export SKIP_REPORT_METRICS ?= 1
+
+# CLOCK TREE
+# The tree is estimated on M5 and built of BUFx12 cells. Repair waits for the POST_CTS_TCL hook,
+# which reads the SDC again once the clock arrives at the registers. ORFS drops SDC_FILE after
+# floorplan, so the hook finds the file under a name of its own.
+export CTS_BUF_LIST ?= BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export CTS_SDC_FILE := $(SDC_FILE)
+# SRAM clock lead on the register tree at FF, in ps
+export SRAM_CLOCK_LEAD ?= 50

@@ -18,12 +18,13 @@ place, 30% channel density  ``morph_tophat``  place               --        --  
 place, 10% channel density  ``morph_tophat``  place+repair        +12.3     0          --         17,267         --   12,950
 placed trial                ``morph_top``     place+repair        -1,072.6  -7,826.7   --         --             --   219,248
 stock tree trial            ``morph_stage``   tree, global route  -443.3    -14,036.7  -596.0     not converged  --   --
+project tree hooks          ``morph_stage``   tree+repair         -2.6      -9.1       -42.2      --             --   27,049
 ==========================  ================  ==================  ========  =========  =========  =============  ===  ===========
 
 Area is the flow's design area (cells and macros) after repair; for the first syntheses it is the
 standard-cell area alone. Hold is not judged before the clock tree. The
 stock tree trial was stopped in global routing, so its last slack is from the repair after the
-tree.
+tree. Hold of the tree runs is the worst at FF; their area is standard cells and macros.
 
 Records:
 
@@ -34,6 +35,8 @@ Records:
 * ``2026-12-25-own-checks.rst``: the project's own checks on bad inputs
 * ``2026-12-25-stage-stock-tree-trial.rst``: the stage through the stock clock tree, stopped
   in global routing
+* ``2026-12-25-stage-tree-hooks.rst``: the stage's tree with the project's hooks, the SDC read
+  again after the tree and the SRAMs clocked 50 ps early
 
 Pictures of the placed levels: ``morph_stage_placed.png``, ``morph_tophat_placed.png``,
 ``morph_top_placed.png``.

@@ -1,0 +1,68 @@
+# SDC AFTER THE TREE
+# The port budgets count from the registers' mean clock arrival, which exists only once the tree
+# is built, so the SDC is read again before any repair.
+set ::clock_tree_built 1
+source $::env(CTS_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM CLOCK PINS
+# Each SRAM gets a clock buffer of its own beside its clock pins, fed from the tree net of clk
+# whose driver makes the SRAM switch about 50 ps (at FF) ahead of the registers' mean arrival.
+# Its inputs then meet their 50 ps hold without a chain of buffers. Arrivals are the drivers'
+# early ones taken back through the 5% derate, the wire to the buffer adds 0.0017 ps per square
+# micron on M5 at FF and the buffer stage 35 ps (as measured). Gated branches are never used.
+set target [expr {[mean_clock_arrival clk fast] - $::env(SRAM_CLOCK_LEAD)}]
+set micron [[ord::get_db_block] getDbUnitsPerMicron]
+set drivers {}
+foreach buffer [get_cells {clkbuf_*_clk clkbuf_*_clk_regs}] {
+  if {[string match *ring_clk [get_name $buffer]]} continue
+  set output [get_pins -of_objects $buffer -filter "direction == output"]
+  set arrival [expr {[get_property $output arrival_min_rise] / 0.95}]
+  lassign [[sta::sta_to_db_inst $buffer] getLocation] x y
+  lappend drivers [list $output $arrival [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+}
+
+set srams {}
+foreach sram [get_cells -filter "ref_name =~ fake*"] {
+  set pins [get_pins -of_objects $sram -filter "is_clock"]
+  lassign [[sta::sta_to_db_pin [lindex $pins 0]] getAvgXY] found x y
+  set x [expr {$x / double($micron)}]
+  set y [expr {$y / double($micron)}]
+  set best {}
+  foreach driver $drivers {
+    lassign $driver output arrival driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    set cost [expr {abs($arrival + 0.0017 * $distance ** 2 + 35 - $target) + 0.3 * $distance}]
+    if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $output $arrival $distance] }
+  }
+  lassign $best cost output arrival distance
+  foreach pin $pins {
+    connect_pin [get_nets -of_objects $output] $pin
+  }
+  lappend srams [list $pins $x $y]
+  puts [format "SRAM clock %s from %s, driver at %.1f ps (FF), target %.1f, %.0f um away" \
+    [get_full_name $sram] [get_full_name $output] $arrival $target $distance]
+}
+
+# The buffers go in once the new loads have parasitics
+estimate_parasitics -placement
+foreach sram $srams {
+  lassign $sram pins x y
+  insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -load_pins $pins -location [list $x $y] -buffer_name sram_clock
+}
+estimate_parasitics -placement
+
+# REPAIR
+# Setup and hold at both corners, against the budgets as sign-off counts them. The HB delay
+# cells are freed for hold, because the link and ring inputs need 60 to 130 ps each at FF.
+unset_dont_use [get_lib_cells */HB*]
+repair_timing_helper
+repair_timing_helper -hold
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
