@@ -56,3 +56,29 @@ functional mode (+87.8 ps), but its chain tail is still about 220 um from the po
 
 Not measured: clock slew on the new SRAM feeds, the shift mode, routing with HB cells. The
 hooks also apply to ``morph_top``, where the H-tree will need its own.
+
+Top-hat partition with the same hooks
+-------------------------------------
+
+The same hooks on the placed top-hat partition (``make cts-morph_tophat``, 8 threads, 55 s),
+judged the same way:
+
+=====================================  =========================
+figure                                 ``morph_tophat``
+=====================================  =========================
+setup SS / FF, WNS (ps)                +3.8 / +156.7
+hold SS / FF, WNS (ps)                 +18.9 / -50.6 (TNS -2,372.7)
+hold buffers (cell area)               472 (2.76%)
+``clk`` insertion at SS, mean (ps)     252.5 (skew 69.4)
+``clk`` insertion at FF, mean (ps)     146.7 (skew 54.5)
+SRAM lead at FF (ps)                   5 to 25
+=====================================  =========================
+
+From the repair::
+
+    [INFO RSZ-0046] Found 121 endpoints with hold violations.
+    final | 183 | 0 | 0 | +0.0% | -49.954 | -2287.722 | u_output.skid_valid$_SDFFE_PN0P_/D
+
+The hold misses end at the output stage's skid register, and the SRAM hook reached only 5 to
+25 ps of lead here, because the top-hat's tree is short and no ungated tree net arrives early
+enough. Both are open.

@@ -19,6 +19,7 @@ place, 10% channel density  ``morph_tophat``  place+repair        +12.3     0   
 placed trial                ``morph_top``     place+repair        -1,072.6  -7,826.7   --         --             --   219,248
 stock tree trial            ``morph_stage``   tree, global route  -443.3    -14,036.7  -596.0     not converged  --   --
 project tree hooks          ``morph_stage``   tree+repair         -2.6      -9.1       -42.2      --             --   27,049
+project tree hooks          ``morph_tophat``  tree+repair         +3.8      0          -50.6      --             --   12,968
 ==========================  ================  ==================  ========  =========  =========  =============  ===  ===========
 
 Area is the flow's design area (cells and macros) after repair; for the first syntheses it is the

@@ -25,7 +25,7 @@ estimate and not a sign-off figure.
 | ring clock, modes | 250 MHz asynchronous; func and shift (200 MHz) | constrained in both modes at every level; early sign-off passes | `make ci` |
 | stream and ring port budgets | 400 ps; 1.6 ns | in the top's SDC; not timed on a built tree | -- |
 | H-tree tap spread, insertion, skew | 30 ps; 595 ps; 100 ps | H-tree not built; inside the stage 382 ps mean insertion and 104 ps skew at SS | `runs/2026-12-25-stage-tree-hooks.rst` |
-| hold buffers | under 10% of cell area | stage 8.95% after its own tree, with 61 hold misses left at FF (not routed) | `runs/2026-12-25-stage-tree-hooks.rst` |
+| hold buffers | under 10% of cell area | stage 8.95%, top-hat 2.76% after their own trees, hold still missed at FF (not routed) | `runs/2026-12-25-stage-tree-hooks.rst` |
 | SLVT cells | at most 28% a level | stage 6.2%, top-hat 5.5%, top 9.1% (placed) | partition placement |
 | utilisation | 53% in both partitions | stage 53.5%, top-hat 53.6% | `make check-floorplan-LEVEL` |
 | top channels | at most 10 um | 9.984 um between partitions; 47.4 um free above the top-hat | floorplan in `doc/spec.rst` |
@@ -48,7 +48,8 @@ Closed:
 Open:
 - clock trees: the stage's tree is built by the project's hooks (SDC read again after the
   tree, SRAMs clocked about 50 ps early) but leaves 61 hold misses at FF and -2.6 ps of setup
-  at SS; the top-hat's tree and the H-tree at the top are not built
+  at SS; the top-hat's tree by the same hooks leaves hold at -50.6 ps at FF and only 5 to 25 ps
+  of SRAM lead; the H-tree at the top is not built
 - routing, GDS, abstracts from routed partitions, and a whole `signoff run` at every level
 - global-route overflow over the bank rows (stage 9,200, top-hat 17,267 in the placement
   estimate); a trial of the stage through the stock clock tree did not converge in global
