@@ -33,6 +33,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The partitions' typical views are written from these
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN ?= 10
+# Slew and capacitance margins of repair_design, in percent of the limits
+export SLEW_MARGIN ?= 30
+export CAP_MARGIN ?= 10
 export SETUP_SLACK_MARGIN ?= 0
 
 # FLOORPLAN
@@ -63,3 +66,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export CTS_SDC_FILE := $(SDC_FILE)
 # SRAM clock lead on the register tree at FF, in ps
 export SRAM_CLOCK_LEAD ?= 50
+# Clock leaves further than this from the mean arrival move to another tree net (flow/leaf_balance.tcl)
+export LEAF_BALANCE_PS ?= 15
+export LEAF_BALANCE_REACH ?= 60
+# Scan chains stitched again by clock leaf after the tree (flow/scan_restitch.tcl)
+export SCAN_RESTITCH ?= 1

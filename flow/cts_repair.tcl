@@ -6,6 +6,11 @@ source $::env(CTS_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# LEAVES
+if {$::env(LEAF_BALANCE_PS) > 0} {
+  source $::env(FLOW_DIR)/leaf_balance.tcl
+}
+
 # SRAM CLOCK PINS
 # Each SRAM gets a clock buffer of its own beside its clock pins, fed from the tree net of clk
 # whose driver makes the SRAM switch about 50 ps (at FF) ahead of the registers' mean arrival.
@@ -53,10 +58,22 @@ foreach sram $srams {
 }
 estimate_parasitics -placement
 
+# SCAN CHAINS
+# Stitched again by clock leaf, ahead of hold repair
+if {$::env(SCAN_RESTITCH)} {
+  source $::env(FLOW_DIR)/scan_restitch.tcl
+  estimate_parasitics -placement
+}
+
 # REPAIR
 # Setup and hold at both corners, against the budgets as sign-off counts them. The HB delay
 # cells are freed for hold, because the link and ring inputs need 60 to 130 ps each at FF.
 unset_dont_use [get_lib_cells */HB*]
+# Slew and capacitance first, on the new scan nets too, with the margin that
+# the routed wires' detours ask for (the top-hat partition's routed run had
+# 116 pins over the slew limit, up to 1.03 ns at SS, with no repair after
+# the tree).
+repair_design_helper
 repair_timing_helper
 repair_timing_helper -hold
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

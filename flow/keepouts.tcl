@@ -43,3 +43,30 @@ foreach { left right } $banks {
   set y1 [expr { min($core_y1, [ord::dbu_to_microns [[$left getBBox] yMax]]) }]
   create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $channel_density
 }
+
+# CHANNEL MOUTHS
+# Every net of a channel's pins leaves it at its mouth, at the banks' lower
+# edge, and turns there toward the logic. In the stage's first routed run the
+# cells packed under the input banks' mouths (1,864 in 25 x 18 um) left the
+# turning wires no room: global routing overflowed in the banks' corner
+# cells, and 208 of the last 237 detailed-routing violations lay there. A
+# partial blockage under each mouth, reaching past the channel on both
+# sides, keeps the placement there sparse. MOUTH_DENSITY 0 leaves it out.
+set mouth_density [expr { [info exists ::env(MOUTH_DENSITY)] ? $::env(MOUTH_DENSITY) : 0 }]
+set mouth_depth [expr { [info exists ::env(MOUTH_DEPTH)] ? $::env(MOUTH_DEPTH) : 18.0 }]
+set mouth_reach [expr { [info exists ::env(MOUTH_REACH)] ? $::env(MOUTH_REACH) : 10.0 }]
+if { $mouth_density > 0 } {
+  foreach { left right } $banks {
+    set left [lindex $left 1]
+    set right [lindex $right 1]
+    if { [$left getOrient] != "MY" || [$right getOrient] != "R0" } {
+      continue
+    }
+    set x0 [expr { max($core_x0, [ord::dbu_to_microns [[$left getBBox] xMax]] + $halo_x - $mouth_reach) }]
+    set x1 [expr { min($core_x1, [ord::dbu_to_microns [[$right getBBox] xMin]] - $halo_x + $mouth_reach) }]
+    set y1 [expr { [ord::dbu_to_microns [[$left getBBox] yMin]] - $halo_y }]
+    set y0 [expr { max($core_y0, $y1 - $mouth_depth) }]
+    create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $mouth_density
+    utl::info FLW 950 [format "Channel mouth %.1f %.1f %.1f %.1f at %d%% density" $x0 $y0 $x1 $y1 $mouth_density]
+  }
+}

@@ -22,3 +22,5 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # The kit has no antenna diode, and the flow's antenna repair after a global
 # route with overflows drops the routes that the rest of the step reads.
 export SKIP_ANTENNA_REPAIR = 1
+# Placement density under the banks' channel mouths, in percent
+export MOUTH_DENSITY ?= 35
