@@ -9,7 +9,27 @@
 # it nearest the mean: a net of an earlier level for a late leaf, of a later
 # one for an early leaf, within LEAF_BALANCE_REACH um. A move whose old net
 # would be left without a load is not made. Three rounds, each timed anew.
-# Arrivals are the slow corner's late ones.
+# Arrivals are the slow corner's late ones. Only buffers whose input traces
+# back to the clk port count, as leaf or as new driver: the ring_clk tree and
+# branches below clock gates keep their nets.
+source $::env(FLOW_DIR)/scan_lib.tcl
+
+# Tree buffers of clk: named for clk, not for ring_clk, fed from the clk port
+proc clk_tree_buffers { pattern } {
+  set buffers {}
+  foreach buffer [get_cells $pattern] {
+    set name [get_name $buffer]
+    if { [string match *ring_clk $name] } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $buffer]
+    if { [clock_root_port [$inst findITerm A]] ne "clk" } {
+      continue
+    }
+    lappend buffers $buffer
+  }
+  return $buffers
+}
 
 proc leaf_sink_mean { buffer } {
   set output [get_pins -of_objects $buffer -filter "direction == output"]
@@ -32,7 +52,7 @@ proc balance_leaves { threshold reach } {
   set leaves {}
   set sum 0.0
   set count 0
-  foreach buffer [get_cells clkbuf_leaf_*_clk] {
+  foreach buffer [clk_tree_buffers clkbuf_leaf_*_clk] {
     set mean [leaf_sink_mean $buffer]
     if { $mean eq "" } {
       continue
@@ -46,7 +66,7 @@ proc balance_leaves { threshold reach } {
 
   # Every output net of the tree's buffers above the leaves may feed a leaf
   set drivers {}
-  foreach buffer [get_cells clkbuf_*_clk] {
+  foreach buffer [clk_tree_buffers clkbuf_*_clk] {
     if { [string match clkbuf_leaf_* [get_name $buffer]] } {
       continue
     }
@@ -106,6 +126,12 @@ proc balance_leaves { threshold reach } {
   return $moved
 }
 
+set roots_before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match clkbuf_* [$inst getName]] } {
+    dict set roots_before [$inst getName] [clock_root_port [$inst findITerm A]]
+  }
+}
 set threshold $::env(LEAF_BALANCE_PS)
 set reach $::env(LEAF_BALANCE_REACH)
 for { set round 0 } { $round < 3 } { incr round } {
@@ -113,4 +139,13 @@ for { set round 0 } { $round < 3 } { incr round } {
     break
   }
   estimate_parasitics -placement
+}
+
+# Every buffer of the trees still traces back to the port that it did
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if { [dict exists $roots_before $name] && [clock_root_port [$inst findITerm A]] ne [dict get $roots_before $name] } {
+    utl::error FLW 951 "Clock buffer $name traces back to '[clock_root_port [$inst findITerm A]]'\
+      after the leaf balance, to '[dict get $roots_before $name]' before."
+  }
 }

@@ -24,3 +24,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 # Placement density under the banks' channel mouths, in percent
 export MOUTH_DENSITY ?= 35
+# Most of the stage's registers sit below clock gates, so the leaves of clk
+# drive gates, not registers, and the leaf balance would read the gates'
+# arrivals; it is left out here (four moves raised the mean by 7 ps).
+export LEAF_BALANCE_PS = 0
