@@ -42,10 +42,88 @@ proc gather_cluster { name patterns centre width } {
     incr index
   }
   utl::info FLW 925 "Cluster $name holds [llength $members] cells around x = [format %.1f $centre] um."
+  return $members
+}
+
+# GLUE CELLS
+# Global placement put the cells between the cluster's registers (the
+# inverters from QN to the next station's D, for one) where the registers
+# first stood, before they were gathered. In the first run so placed, the
+# hop from u_return_station0 to u_return_station1 ran east to x = 1,245 um
+# and west to x = 401 um through 15 repeaters. A cell whose signal nets
+# reach only cluster members moves to the mean of those members, in rounds,
+# so that short chains of such cells follow too.
+proc gather_glue { members } {
+  set inside [dict create]
+  foreach inst $members {
+    dict set inside [$inst getName] 1
+  }
+  set moved 0
+  for { set round 0 } { $round < 3 } { incr round } {
+    set added {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if { [dict exists $inside [$inst getName]] || ![[$inst getMaster] isCore] || [$inst isFixed] } {
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      set count 0
+      set outside 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+          continue
+        }
+        if { [llength [$net getBTerms]] > 0 } {
+          incr outside
+        }
+        foreach other [$net getITerms] {
+          set peer [$other getInst]
+          if { $peer == $inst } {
+            continue
+          }
+          if { ![dict exists $inside [$peer getName]] } {
+            incr outside
+            continue
+          }
+          lassign [$peer getLocation] x y
+          set sum_x [expr { $sum_x + $x }]
+          set sum_y [expr { $sum_y + $y }]
+          incr count
+        }
+      }
+      if { $outside == 0 && $count > 0 } {
+        $inst setLocation [expr { $sum_x / $count }] [expr { $sum_y / $count }]
+        lappend added [$inst getName]
+      }
+    }
+    foreach name $added {
+      dict set inside $name 1
+    }
+    incr moved [llength $added]
+    if { [llength $added] == 0 } {
+      break
+    }
+  }
+  utl::info FLW 926 "$moved cells between cluster registers moved to them."
 }
 
 lassign [die_box] die_x0 die_y0 die_x1 die_y1
-gather_cluster clock_root_cluster {u_core_reset.* u_ring_reset.* u_return_station0.* u_return_station1.*} \
-  [expr { ($die_x0 + $die_x1) / 2.0 }] 40.0
+set cluster [gather_cluster clock_root_cluster {u_core_reset.* u_ring_reset.* u_return_station0.* u_return_station1.*} \
+  [expr { ($die_x0 + $die_x1) / 2.0 }] 40.0]
+gather_glue $cluster
+
+# The rest settles round the gathered registers: with them held in place,
+# global placement runs again for every other cell. Without it, cells
+# between the stations and the partitions stayed where the registers had
+# first been; the hop into u_tophat/ret_data[17] ran through the north
+# margin and missed setup by 270 ps at global route.
+foreach inst $cluster {
+  $inst setPlacementStatus FIRM
+}
+global_placement -density $::env(PLACE_DENSITY)
+foreach inst $cluster {
+  $inst setPlacementStatus PLACED
+}
 
 source $::env(FLOW_DIR)/global_place_done.tcl
