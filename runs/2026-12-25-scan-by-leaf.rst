@@ -88,3 +88,33 @@ The stream inputs' hold misses are left by repair_timing because their D pins al
 paths from inside the partition. A mending step that put delay cells behind the port buffers was
 tried on the tree database and found no input with the 150 ps of setup slack a cell that it
 asked for (117.7 ps at ``s_axis_tdata[29]``), so it is not in the flow.
+
+The top's register cluster
+--------------------------
+
+The top was placed and routed again on the top-hat partition's new views and the stage's views
+written from its tree database (``ABSTRACT_SOURCE = 4_cts``, one corner a session), to start it
+while the stage routed. After the tree its setup at SS read -510.2 ps, and at global route
+-269.8 ps on ``u_tophat/ret_data[17]``. The cells of the worst paths, located in
+``5_1_grt.odb``::
+
+    u_return_station1.dn_data[17]$_DFF_P_/QN  727.7    5.9
+    wire2407                                   594.2    8.4
+    wire1895                                   239.7   53.5
+    _313_                                      170.0    8.4
+    place1205                                  108.0  134.2   (north margin)
+    place1203                                   40.4  133.9
+    u_tophat/ret_data[17]                      (east edge of the top-hat partition)
+
+and the hop from station 0 to station 1, both in the cluster, ran east to x = 1,245 um and back
+west to x = 401 um through 15 repeaters. The cluster's registers are gathered after global
+placement (region constraints had made it diverge), and the cells between them and the
+partitions stayed where the registers had first stood. ``flow/morph_top/clusters.tcl`` now moves
+the cells whose nets reach only cluster members onto them (30 cells) and runs global placement
+again for every other cell with the cluster held. At global route (same views)::
+
+    before   worst -269.8 ps, 4 endpoints beyond -70 ps (ret_data[17], dn_data[14], dn_data[16],
+             u_stage3/dn_credit)
+    after    worst  -87.7 ps  u_return_station0.dn_last (stage 3 into the cluster)
+                    -30.8 ps  u_stage3/dn_credit
+                     -1.7 ps, -1.2 ps on two more; hold +10.3 ps

@@ -28,6 +28,11 @@ first outline               ``morph_tophat``  place, new RTL      --        --  
 Vt-swap ECO, sign-off       ``morph_tophat``  routed, sign-off    -103.5    -106.1     -87.1      0              0    13,067
 after the tree              ``morph_stage``   global route        --        --         --         91 (20%)       --   --
 tree views of both          ``morph_top``     global, detailed    -126.9    -1,896.8   +10.5      0              0    --
+scan by leaf, rebuilt       ``morph_stage``   tree+repair         -0.7      --         -37.6      --             --   --
+scan by leaf, rebuilt       ``morph_stage``   global route        --        --         --         50 (20%)       --   --
+scan by leaf, rebuilt       ``morph_tophat``  tree+repair         -0.6      --         -23.2      0 (20%)        0    --
+scan by leaf, sign-off      ``morph_tophat``  routed, sign-off    -15.2     -61.9      -38.5      0              0    --
+stage tree views, glue      ``morph_top``     global route        -87.7     --         +10.3      --             --   --
 stage views of the tree     ``morph_top``     global, detailed    -90.0     -382.7     +10.8      0              0    --
 ==========================  ================  ==================  ========  =========  =========  =============  ===  ===========
 
@@ -55,6 +60,8 @@ Records:
 * ``2026-12-25-partition-routing.rst``: both partitions from the tree to GDS, the ECO and the port
   registers
 * ``2026-12-25-signoff.rst``: the sign-off runs, with the command's own lines
+* ``2026-12-25-scan-by-leaf.rst``: hold buffers on the shift paths, the chains stitched again by
+  clock leaf, both partitions rebuilt, the top's cluster glue
 
 Pictures of the placed levels: ``morph_stage_placed.png``, ``morph_tophat_placed.png``,
 ``morph_top_placed.png``; of the routed top-hat partition: ``morph_tophat_routed.png``.
