@@ -11,27 +11,29 @@ boundary for the whole engine.
 ![routed top-hat partition](runs/morph_tophat_routed.png)
 
 The design is not signed off. The top-hat partition is routed to GDS and has had a whole
-`signoff run`; the stage was in detailed routing at this commit, and the top has been routed
-(no violation left) only on the stage's views from its tree database, so it has no GDS yet.
+`signoff run` after its rebuild (24 checks pass; slack, clocks and electrical open). The stage
+was rebuilt with its scan chains stitched by clock leaf and was in detailed routing at this
+commit (3 violations left after 35 passes); the top was placed and globally routed on the stage's
+views from its tree database, so neither has GDS or a sign-off run yet.
 
 ## Targets and results
 
-Figures come from the flow and sign-off runs of the routed top-hat partition at commit 4d705b2
-(its flow at a81fb53), and from the estimates named in each row.
-Routed figures are sign-off's (`signoff run`, extracted parasitics); the others are the flow's
-own timer and are estimates.
+Figures come from the rebuilt top-hat partition's routed database and `signoff run` (flow at
+b352e59, recorded in `runs/2026-12-25-scan-by-leaf.rst`), and from the estimates named in each
+row. Routed figures are sign-off's (`signoff run`, extracted parasitics); the others are the
+flow's own timer and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C | 1.125 GHz (888 ps) | top-hat routed -103.5 ps (2 endpoints); stage after the tree -0.3 ps; top at global route on the stage's tree views -90.0 ps | `runs/2026-12-25-signoff.rst`, `runs/runs.rst` |
-| hold | met at every corner | top-hat routed -87.1 ps at FF (stream inputs); stage after the tree -20.6 ps | `runs/2026-12-25-signoff.rst` |
+| main clock at SS, 0.63 V, 100 C | 1.125 GHz (888 ps) | top-hat routed -15.2 ps (7 endpoints, ret_valid); stage after the tree -0.7 ps; top at global route on the stage's tree views -87.7 ps (stage 3 into the cluster) | `runs/2026-12-25-scan-by-leaf.rst` |
+| hold | met at every corner | top-hat routed -38.5 ps at FF on 91 stream-input endpoints; stage after the tree -37.6 ps (39 link inputs); top +10.3 ps at global route | `runs/2026-12-25-scan-by-leaf.rst` |
 | throughput | 4 pixels a cycle, 64 cycles a row | 64.00 cycles a row | bench `+test=workload` |
 | ring clock, modes | 250 MHz asynchronous; func and shift (200 MHz) | constrained in both modes at every level; sign-off's `sdc`, `constrained` and `crossings` pass in the top-hat partition | `runs/2026-12-25-signoff.rst` |
-| stream and ring port budgets | 400 ps; 1.6 ns | in the SDCs; 68 of 187 port registers of the top-hat partition are up to 68 ps from the mean clock arrival (sign-off allows 44.4 ps) | `runs/2026-12-25-signoff.rst` |
+| stream and ring port budgets | 400 ps; 1.6 ns | in the SDCs; every port register of the top-hat partition within 44.4 ps of the mean clock arrival (sign-off `clocks` port skew passes) | `runs/2026-12-25-scan-by-leaf.rst` |
 | H-tree tap spread | 30 ps | 17.5 ps at SS, 9.0 ps at FF (the flow's estimate, stage tree views) | `runs/runs.rst` |
 | insertion, skew | 595 ps; 100 ps over both levels | root to tap 300 to 346 ps at SS; inside the stage 331 to 405 ps at SS after the tree, so insertion misses | `runs/2026-12-25-partition-routing.rst` |
-| hold buffers | under 10% of cell area | top-hat 2.03% routed; stage 8.33% after the tree | `make own-cell-mix-LEVEL` |
-| SLVT cells | at most 28% a level | top-hat 12.54% routed | `make own-cell-mix-LEVEL` |
+| hold buffers | under 10% of cell area | top-hat 1.50% routed; stage 1.39% after the tree (8.33% before the chains were stitched by clock leaf) | `make own-cell-mix-LEVEL`, `runs/2026-12-25-scan-by-leaf.rst` |
+| SLVT cells | at most 28% a level | top-hat 11.63% routed | `make own-cell-mix-LEVEL` |
 | utilisation | 53% in both partitions | stage 53.5% placed; top-hat 48.7% placed, 49.6% routed (widened for routing) | `runs/2026-12-25-tophat-channels.rst` |
 | top channels | at most 10 um | 9.984 um between partitions; 47.4 um free above the top-hat | `doc/spec.rst` |
 | routing layers | partitions M1-M5, top to M7, M8/M9 power | top-hat routed clean on M2-M5 (sign-off `routing`, `lvs`, `drc` pass) | `runs/2026-12-25-signoff.rst` |
@@ -48,40 +50,33 @@ Closed:
 - full RTL (`rtl/`), with `CHORDS = 3` chosen from the first synthesis, and the second reset
   distribution stage at every receiver
 - constraints by level and mode (`constraints/`), sign-off configurations (`signoff/`)
-- the flow from RTL to GDS for every level (`flow/`): scan, the project's clock-tree hooks, the
-  top's scripted H-tree, routing, a Vt-swap ECO on the routed database (`make eco-LEVEL`), the
-  final stage and the partitions' LEF and Liberty (slow, typical, fast)
+- the flow from RTL to GDS for every level (`flow/`): scan stitched by location and again by
+  clock leaf after the tree, the project's clock-tree hooks, the top's scripted H-tree and
+  register cluster, routing, a Vt-swap ECO on the routed database (`make eco-LEVEL`), the final
+  stage and the partitions' LEF and Liberty (slow, typical, fast, one corner a session)
 - the project's own sign-off scripts (`checks/`, `checks/sim/`), each seen failing on a spoilt
   input, run by `make signoff` after the sign-off command
-- the top-hat partition routed to GDS with a whole `signoff run` (23 checks pass, and `gatesim`
-  after the checks' reset guard), and the project's own checks on it: hold buffers 2.03%, SLVT
-  12.54%, utilisation 49.6%, scan shift through both chains, no control output unknown after reset
-- the top routed on the partitions' tree views with no violation left
+- the top-hat partition rebuilt from the current RTL, routed to GDS with no router violation and
+  a whole `signoff run` (24 checks pass, `gatesim` 16 of 16 among them), and the project's own
+  checks on it: hold buffers 1.50%, SLVT 11.63%, utilisation 49.6%, scan shift through both
+  chains, no control output unknown after reset
 
 Open:
-- the stage was still in detailed routing at this commit, so the stage has no GDS and no
-  sign-off run, the top has no GDS and no sign-off run, and flat timing across both levels and
-  the H-tree tap, insertion and skew checks have not run on routed results
-- `gatesim` passes at the top-hat level after the checks' reset guard and the bench's power-up
-  rule; it has not run on the stage and the top, which have no final netlist. The routed
-  top-hat partition comes from its netlist before that change; synthesis now maps the same
-  function to 10,696 cells in place of 10,752, so the partitions are to be rebuilt
-- the top-hat partition's setup (-103.5 ps), output setup (-30.1 ps), hold (-87.1 ps), port-register
-  clock offsets (up to 67.7 ps against 44.4 ps), clock slew (138 ps against 60 ps at TT) and
-  slew (1.03 ns against 0.32 ns), each in `signoff/pending`: repair after global routing is
-  skipped, since it ran at 1,000 nets a minute on the stage, and the ECO only swaps Vt
+- the stage and the top have no GDS and no sign-off run at this commit, so flat timing across
+  both levels and the H-tree tap, insertion and skew checks have not run on routed results
+- the top-hat partition's setup (-15.2 ps at SS, 7 endpoints), hold (-38.5 ps at FF on 91
+  stream inputs), clock slew (108.7 ps against 60 ps at TT on 1 pin) and signal slew (0.43 ns
+  against 0.32 ns on 20 pins), each in `signoff/pending`. The stream inputs' D pins also end
+  setup paths from inside, so repair_timing leaves them; one HB4xp67 behind a port buffer
+  gives +36 ps of hold for 112 ps of setup, about what the budgets leave
 - insertion over both levels will exceed 595 ps: root to tap is 300 to 346 ps at SS and the
-  stage's registers 331 to 405 ps inside
-- the routed partitions' chains still end where the stitching left them before it learnt to end
-  on a reset flop (the stage's `scan_out[0]` was unknown after reset in func mode); a stage placed
-  again now passes the four-state run and the scan shift
-- the top-hat partition's utilisation is 48.7% against 53%, and the area above it (47.4 um) misses
+  stage's registers about 300 to 400 ps inside
+- the top-hat partition's utilisation is 49.6% against 53%, and the area above it (47.4 um) misses
   the 10 um channel target
 - the engine is about twice the planned cell count even at the smallest accepted `CHORDS`
 - mutant survivors at the top level (26 of 30 and 16 of 20), listed in the run records
 - no target writes the top's own LEF and Liberty
-- RTL freeze is not declared: the chain ends and the port registers' clocking may still call for
-  changes, and the stage and top have not been through sign-off
+- RTL freeze is not declared: the stage and the top have not been through sign-off
 
 ## Running it
 
@@ -96,7 +91,7 @@ and `signoff run --early` at every level, and ends with `N passed, N failed`.
 `make signoff` builds every level from a clean checkout to GDS (route, ECO, finish, the
 partitions' views, then the top), runs `signoff run` on each level, the project's own checks
 (`make own-checks`) and the gate-level scan and reset simulations (`make scan-shift reset-xprop`).
-It takes several hours; the stage's detailed routing alone took over an hour on 8 threads.
+It takes several hours; the stage's detailed routing alone took about two hours on 8 threads.
 
 Other targets: `make synth-LEVEL`, `make place-LEVEL`, `make cts-LEVEL`, `make route-LEVEL`,
 `make eco-LEVEL`, `make finish-LEVEL`, `make repair-LEVEL`, `make abstract-LEVEL`,
