@@ -118,3 +118,30 @@ again for every other cell with the cluster held. At global route (same views)::
     after    worst  -87.7 ps  u_return_station0.dn_last (stage 3 into the cluster)
                     -30.8 ps  u_stage3/dn_credit
                      -1.7 ps, -1.2 ps on two more; hold +10.3 ps
+
+Stage detailed routing
+----------------------
+
+The stage's detailed routing (8 threads, from the global route with 50 overflows, all in global
+cells that the banks' lower edges cover) went, pass by pass::
+
+    47,435   8,167   6,033   992   461   227   122   45   42   38   32   32
+    4 (12 passes)   6   6   3 (23 passes and on)
+
+against 47,386, 8,331, 6,978 and a stall at 147 in the previous run. The last three violations
+lie at the lower end of the pin edge of input bank 2 (``u_input_buffer.g_bank[2]``, x = 137.0 to
+137.7 um, y = 75.3 to 76.8 um)::
+
+    Metal Spacing  M3  write_data[87] to the macro   (136.980, 75.299) - (136.998, 75.312)
+    Metal Spacing  M4  bank_2[47] to the macro       (137.708, 76.080) - (137.749, 76.104)
+    Short          M4  write_data[59] with the macro (137.701, 76.752) - (137.708, 76.776)
+
+The global-route cells there straddle the bank's lower edge (75.312 um against a cell boundary
+at 75.24 um), which leaves wires within a spacing of the macro. The router's stubborn-tile
+passes, which alone change anything now, take 14 to 20 minutes each, so the 64 passes would end
+about four hours after the start; the run had not ended when this record was written.
+A run capped at about 20 passes, with the three nets mended by ECO or a routing keep-out along
+the banks' lower edges, is the next step.
+
+A global route with the layer adjustment raised to 50% in a 12 x 9.5 um box at each bank's
+lower pin corner overflowed 79 times in place of 50; it is not in the flow.
