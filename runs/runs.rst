@@ -33,6 +33,8 @@ scan by leaf, rebuilt       ``morph_stage``   global route        --        --  
 scan by leaf, rebuilt       ``morph_tophat``  tree+repair         -0.6      --         -23.2      0 (20%)        0    --
 scan by leaf, sign-off      ``morph_tophat``  routed, sign-off    -15.2     -61.9      -38.5      0              0    --
 stage tree views, glue      ``morph_top``     global route        -87.7     --         +10.3      --             --   --
+stage tree views, glue      ``morph_top``     detailed route      --        --         --         0              0    --
+scan by leaf, rebuilt       ``morph_stage``   detailed route      --        --         --         50 (20%)       3    --
 stage views of the tree     ``morph_top``     global, detailed    -90.0     -382.7     +10.8      0              0    --
 ==========================  ================  ==================  ========  =========  =========  =============  ===  ===========
 
