@@ -13,8 +13,9 @@ boundary for the whole engine.
 The design is not signed off. The top-hat partition is routed to GDS and has had a whole
 `signoff run` after its rebuild (24 checks pass; slack, clocks and electrical open). The stage
 was rebuilt with its scan chains stitched by clock leaf and was in detailed routing at this
-commit (3 violations left after 35 passes); the top was placed and globally routed on the stage's
-views from its tree database, so neither has GDS or a sign-off run yet.
+commit (3 violations left since pass 27, at one bank corner); the top was routed with no
+violation on the stage's views from its tree database, and waits for the stage's GDS, so
+neither has a sign-off run yet.
 
 ## Targets and results
 
