@@ -138,8 +138,9 @@ lie at the lower end of the pin edge of input bank 2 (``u_input_buffer.g_bank[2]
 
 The global-route cells there straddle the bank's lower edge (75.312 um against a cell boundary
 at 75.24 um), which leaves wires within a spacing of the macro. The router's stubborn-tile
-passes, which alone change anything now, take 14 to 20 minutes each, so the 64 passes would end
-about four hours after the start; the run had not ended when this record was written.
+passes, which alone change anything now, took 14 to 20 minutes each up to pass 53, and pass 60
+had run for over 50 minutes when the run was left; it had not ended, so there is no routed
+database of the stage.
 A run capped at about 20 passes, with the three nets mended by ECO or a routing keep-out along
 the banks' lower edges, is the next step.
 
