@@ -28,3 +28,11 @@ export MOUTH_DENSITY ?= 35
 # drive gates, not registers, and the leaf balance would read the gates'
 # arrivals; it is left out here (four moves raised the mean by 7 ps).
 export LEAF_BALANCE_PS = 0
+
+# DETAILED ROUTE
+# The router reached 4 violations in pass 12 and then repeated the same
+# tiles at input bank 2's pin-edge corner until pass 60 with 3 left, for
+# two more hours. Routing stops after pass 15 and the mend hook reroutes the
+# nets at what is left (flow/drt_mend.tcl).
+export DETAILED_ROUTE_END_ITERATION ?= 15
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/drt_mend.tcl

@@ -60,3 +60,11 @@ export MIN_CLK_ROUTING_LAYER = M6
 # until it weighed resistance, which lifts them to M6 over the partitions.
 export ENABLE_RESISTANCE_AWARE = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/morph_top/grt_prepare.tcl
+
+# REPAIR
+# Setup repair keeps the buffers that repair_design inserted. Set first
+# against the 670 um credit hop into stage 3's east edge, which it did not
+# mend on its own (-170 ps after the tree; the cause was the partitions'
+# views without a pin slew limit, see morph_top/cts_repair.tcl). The top's
+# runs since have both.
+export SKIP_BUFFER_REMOVAL = 1

@@ -44,6 +44,16 @@ for { set count 0 } { $built && $count < 12 } { incr count } {
   estimate_parasitics -placement
 }
 
+# PARTITION PIN SLEW
+# The partitions' timing views carry no transition limit on their inputs,
+# so repair_design left the 670 um credit hop into stage 3's east edge
+# unbuffered: 1,596 ps of slew at u_stage3/dn_credit and -170 ps of setup
+# after the tree. The library's own limit (320 ps at SS) is put on every
+# pin of the design, the partitions' inputs included (OpenSTA takes no pin
+# here), and write_sdc carries it to the later steps.
+set_max_transition 320 [current_design]
+repair_design_helper
+
 # REPAIR
 # Setup and hold at both corners. The HB delay cells are freed for hold.
 stand_in_partition_clocks

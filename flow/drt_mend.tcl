@@ -1,0 +1,134 @@
+# Detailed-route mend (POST_DETAIL_ROUTE_TCL, or sourced by drt_mend_run.tcl)
+#
+# The stage's router reached 4 violations in its twelfth pass and kept 3 of
+# them through pass 60, all at one corner of input bank 2, where its pin
+# edge meets its lower edge. Later passes only repeat the same tiles, so the
+# route step ends at DETAILED_ROUTE_END_ITERATION and this script mends what
+# is left: it reads the router's final report, removes the wires of every
+# net named in a violation and of every net whose pins' bounding box comes
+# within DRT_MEND_REACH um of one, and routes again with the rest held in place.
+# It repeats up to DRT_MEND_ROUNDS times and stops with an error if
+# violations remain, so a route with violations never passes unseen.
+
+proc drt_mend_env { name default } {
+  if { [info exists ::env($name)] && $::env($name) ne "" } {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Violation boxes and net names from a report that detailed_route wrote
+proc drt_mend_read_report { path } {
+  if { ![file exists $path] } {
+    utl::error FLW 960 "No detailed-route report at $path."
+  }
+  set boxes {}
+  set nets {}
+  set stream [open $path]
+  while { [gets $stream line] >= 0 } {
+    set line [string trim $line]
+    if { [string match "violation type:*" $line] || $line eq "" } {
+      continue
+    }
+    if { [string match "srcs:*" $line] } {
+      foreach token [lrange [split $line " "] 1 end] {
+        if { [string match "net:*" $token] } {
+          lappend nets [string range $token 4 end]
+        }
+      }
+      continue
+    }
+    if { [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+            $line -> x0 y0 x1 y1 layer] } {
+      lappend boxes [list $x0 $y0 $x1 $y1 $layer]
+      continue
+    }
+    if { [string match "cutSpacing*" $line] || [string match "comment*" $line] } {
+      continue
+    }
+    utl::error FLW 961 "Unread line in $path: $line"
+  }
+  close $stream
+  return [list $boxes [lsort -unique $nets]]
+}
+
+# A net named in a report, with or without the escapes that the report adds
+proc drt_mend_find_net { block name } {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    set net [$block findNet [string map {\\ ""} $name]]
+  }
+  return $net
+}
+
+proc drt_mend_route_args { report end_iter } {
+  set args [list -output_drc $report -droute_end_iter $end_iter -verbose 1]
+  foreach { var flag } { dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k \
+                         VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer \
+                         VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer } {
+    if { [info exists ::env($var)] && $::env($var) ne "" } {
+      lappend args $flag $::env($var)
+    }
+  }
+  return $args
+}
+
+proc drt_mend { report } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr { round([drt_mend_env DRT_MEND_REACH 2.0] * $dbu) }]
+  set rounds [drt_mend_env DRT_MEND_ROUNDS 3]
+  set end_iter [drt_mend_env DRT_MEND_END_ITERATION 20]
+  for { set round 1 } { 1 } { incr round } {
+    lassign [drt_mend_read_report $report] boxes names
+    if { [llength $boxes] == 0 } {
+      utl::info FLW 962 "Detailed route has no violations after [expr { $round - 1 }] mend rounds."
+      return
+    }
+    if { $round > $rounds } {
+      utl::error FLW 963 "[llength $boxes] detailed-route violations remain after $rounds mend rounds."
+    }
+    # Nets named in a violation
+    set victims {}
+    foreach name $names {
+      set net [drt_mend_find_net $block $name]
+      if { $net eq "NULL" } {
+        utl::error FLW 964 "Net $name of the route report is not in the design."
+      }
+      if { ![$net isSpecial] } {
+        dict set victims [$net getName] $net
+      }
+    }
+    # Nets with a wire near a violation
+    set windows {}
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      lappend windows [list [expr { round($x0 * $dbu) - $reach }] [expr { round($y0 * $dbu) - $reach }] \
+                            [expr { round($x1 * $dbu) + $reach }] [expr { round($y1 * $dbu) + $reach }]]
+    }
+    foreach net [$block getNets] {
+      if { [$net isSpecial] || [$net getWire] eq "NULL" } { continue }
+      set bbox [$net getTermBBox]
+      set wx0 [$bbox xMin]; set wy0 [$bbox yMin]; set wx1 [$bbox xMax]; set wy1 [$bbox yMax]
+      foreach window $windows {
+        lassign $window x0 y0 x1 y1
+        if { $wx0 <= $x1 && $wx1 >= $x0 && $wy0 <= $y1 && $wy1 >= $y0 } {
+          dict set victims [$net getName] $net
+          break
+        }
+      }
+    }
+    utl::info FLW 965 "Mend round $round: [llength $boxes] violations, rerouting\
+      [dict size $victims] nets."
+    dict for { name net } $victims {
+      set wire [$net getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+    }
+    detailed_route {*}[drt_mend_route_args $report $end_iter]
+  }
+}
+
+set drt_mend_report [drt_mend_env DRT_MEND_REPORT $::env(REPORTS_DIR)/5_route_drc.rpt]
+drt_mend $drt_mend_report
