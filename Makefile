@@ -33,7 +33,7 @@ place:     $(addprefix place-,$(LEVELS))
 STAGES := synth floorplan place cts route finish
 
 define level_rules
-.PHONY: $(addsuffix -$(1),$(STAGES)) repair-$(1) eco-$(1) clean-$(1) abstract-$(1) check-floorplan-$(1) layout-$(1)
+.PHONY: $(addsuffix -$(1),$(STAGES)) repair-$(1) eco-$(1) eco-route-$(1) clean-$(1) abstract-$(1) check-floorplan-$(1) layout-$(1)
 $(foreach stage,$(STAGES),$(stage)-$(1): $(if $(filter morph_top,$(1)),abstracts)
 	$$(call orfs,$(1)) $(stage)
 )
@@ -53,6 +53,15 @@ eco-$(1): $(call results,$(1))/5_3_fillcell.odb
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
 $(call results,$(1))/5_3_fillcell.odb:
 	$$(call orfs,$(1)) route
+
+# Physical ECO after the Vt swaps: repair that needs new or resized cells,
+# with the changed nets routed again. It reads and writes 5_route.odb.
+eco-route-$(1): $(call results,$(1))/5_route.odb
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_route_extract \
+		ECO_SOURCE=5_route ECO_SPEF=5_5_eco_route.spef
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+$(call results,$(1))/5_route.odb:
+	$(MAKE) eco-$(1)
 
 clean-$(1):
 	rm -rf $(BUILD)/$(1)

@@ -1,0 +1,151 @@
+# PHYSICAL ECO ON THE ROUTED DATABASE
+#
+# After the Vt swaps of flow/eco.tcl, what is left needs new cells: slew
+# repair on long routed nets, hold buffers, sizing. This step reads
+# 5_route.odb with its extracted parasitics (flow/eco_extract.tcl), takes
+# the fillers out, repairs with the global router listening, legalises the
+# new and resized cells with every other cell locked, removes the wires of
+# each net whose pins changed or moved, routes those nets again and puts the
+# fillers back. It writes 5_route.odb again, which finish takes.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+
+# SDC AS SIGN-OFF READS IT
+set ::clock_tree_built 1
+source $::env(CTS_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+set spef $::env(RESULTS_DIR)/5_5_eco_route.spef
+foreach corner { slow fast } {
+  read_spef -corner $corner $spef
+}
+
+proc eco_report { label } {
+  puts $label
+  foreach corner { slow fast } {
+    puts "Corner $corner"
+    report_checks -path_delay max -scenes $corner -format slack_only -digits 1
+    report_checks -path_delay min -scenes $corner -format slack_only -digits 1
+  }
+  report_tns -digits 1
+  report_tns -min -digits 1
+  report_check_types -max_slew -max_capacitance
+}
+eco_report "BEFORE PHYSICAL ECO"
+
+set block [ord::get_db_block]
+
+# STATE BEFORE THE EDITS
+# Each instance's master, location and nets, so that the nets of every
+# added, removed, resized or moved instance can be routed again.
+proc instance_nets { inst } {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isFiller] } { continue }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [instance_nets $inst]]
+}
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */HB*]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
+# Port-fed endpoints first, since repair_timing leaves those whose delay
+# cells would take more setup than their path has (flow/port_hold.tcl)
+source $::env(FLOW_DIR)/port_hold.tcl
+port_hold_repair 5 5 {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+  HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# LEGALISATION OF WHAT CHANGED
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] } {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+utl::info FLW 970 "Physical ECO: [llength $changed] new or resized instances to legalise."
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# WIRES TO ROUTE AGAIN
+set reroute [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [[$inst getMaster] isFiller] } { continue }
+  if { ![dict exists $before $name] } {
+    foreach net [instance_nets $inst] { dict set reroute $net 1 }
+    continue
+  }
+  lassign [dict get $before $name] master location nets
+  if { $master ne [[$inst getMaster] getName] || $location ne [$inst getLocation] \
+         || $nets ne [instance_nets $inst] } {
+    foreach net [concat $nets [instance_nets $inst]] { dict set reroute $net 1 }
+  }
+}
+foreach name [dict keys $before] {
+  if { [$block findInst $name] eq "NULL" } {
+    foreach net [lindex [dict get $before $name] 2] { dict set reroute $net 1 }
+  }
+}
+set destroyed 0
+foreach name [dict keys $reroute] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } { continue }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+utl::info FLW 971 "Physical ECO: wires of $destroyed nets removed for routing again."
+global_route -end_incremental
+estimate_parasitics -global_routing
+eco_report "AFTER PHYSICAL ECO, GLOBAL ROUTES"
+
+# DETAILED ROUTE AND FILL
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt -verbose 1]
+foreach { var flag } { dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k \
+                       VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer \
+                       VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer \
+                       DETAILED_ROUTE_END_ITERATION -droute_end_iter } {
+  if { [info exists ::env($var)] && $::env($var) ne "" } {
+    lappend route_args $flag $::env($var)
+  }
+}
+detailed_route {*}$route_args
+set ::env(DRT_MEND_REPORT) $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt
+source $::env(FLOW_DIR)/drt_mend.tcl
+if { ![design_is_routed] } {
+  utl::error FLW 972 "Unrouted nets after the physical ECO."
+}
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+file delete $spef

@@ -1,0 +1,88 @@
+# HOLD AT PORT-FED ENDPOINTS
+#
+# A register fed straight from an input port is judged against a budget
+# that counts from the registers' mean clock arrival, while its own branch
+# of the tree scales differently between SS and FF. In the stage after the
+# tree, u_receiver.arrived[17] had 62.5 ps of setup at SS and -12.8 ps of
+# hold at FF, and repair_timing left it and 38 others (RSZ-0064): its delay
+# cells took more setup than the path had. This procedure tries each cell of
+# a list between the port's net and the endpoint, and keeps the one that
+# meets hold with the most setup left; where none meets hold, the one that
+# gains most while setup stays met. It reports what it could not mend.
+
+proc port_hold_pins { margin } {
+  set pins {}
+  foreach port [all_inputs -no_clocks] {
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      # Output ports among the endpoints are left to the level above
+      if { [llength [get_ports -quiet [get_full_name $pin]]] } { continue }
+      set hold [get_property $pin slack_min]
+      if { $hold ne "" && $hold < $margin } {
+        dict set pins [get_full_name $pin] $pin
+      }
+    }
+  }
+  return [dict values $pins]
+}
+
+# One cell between the endpoint and its net; insert_buffer appends a number
+# to the name, so the name comes from the instance it returns
+proc port_hold_insert { cell pin index x y } {
+  set inst [insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+    -buffer_name port_hold_$index -net_name port_hold_${index}_net \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+  return [get_full_name $inst]
+}
+
+proc port_hold_repair { hold_margin setup_margin cells } {
+  set block [ord::get_db_block]
+  set mended 0
+  set left 0
+  set index 0
+  foreach pin [port_hold_pins $hold_margin] {
+    set name [get_full_name $pin]
+    for { set round 0 } { $round < 3 } { incr round } {
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if { $hold >= $hold_margin } { break }
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] found x y
+      set best ""
+      set best_key ""
+      foreach cell $cells {
+        set buffer [port_hold_insert $cell $pin $index $x $y]
+        set new_hold [get_property $pin slack_min]
+        set new_setup [get_property $pin slack_max]
+        # remove_buffers with a name that matches nothing strips every buffer
+        if { [llength [get_cells -quiet $buffer]] != 1 } {
+          utl::error FLW 982 "Trial cell $buffer is not in the design."
+        }
+        remove_buffers [get_cells $buffer]
+        if { $new_setup < $setup_margin || $new_hold <= $hold } { continue }
+        # Meeting hold counts first, then the setup left, then the hold gained
+        if { $new_hold >= $hold_margin } {
+          set key [list 1 $new_setup]
+        } else {
+          set key [list 0 $new_hold]
+        }
+        if { $best eq "" || [lindex $key 0] > [lindex $best_key 0]
+             || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] > [lindex $best_key 1]) } {
+          set best $cell
+          set best_key $key
+        }
+      }
+      if { $best eq "" } { break }
+      port_hold_insert $best $pin $index $x $y
+      incr index
+    }
+    set hold [get_property $pin slack_min]
+    if { $hold >= $hold_margin } {
+      incr mended
+    } else {
+      incr left
+      utl::warn FLW 981 [format "Port-fed endpoint %s keeps %.1f ps of hold (setup %.1f ps)." \
+        $name $hold [get_property $pin slack_max]]
+    }
+  }
+  utl::info FLW 980 "Port hold: $mended endpoints mended with $index cells, $left left."
+}
