@@ -169,5 +169,7 @@ proc drt_mend { report } {
   }
 }
 
-set drt_mend_report [drt_mend_env DRT_MEND_REPORT $::env(REPORTS_DIR)/5_route_drc.rpt]
-drt_mend $drt_mend_report
+# Sourced with ::drt_mend_procs_only set, the file only defines the procedures
+if { ![info exists ::drt_mend_procs_only] } {
+  drt_mend [drt_mend_env DRT_MEND_REPORT $::env(REPORTS_DIR)/5_route_drc.rpt]
+}

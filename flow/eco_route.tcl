@@ -136,9 +136,13 @@ foreach { var flag } { dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_
     lappend route_args $flag $::env($var)
   }
 }
-detailed_route {*}$route_args
-set ::env(DRT_MEND_REPORT) $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt
+# Routed through the mend's procedures, which get past DRT-1231 (a pin
+# without access point on an untouched net, seen here on the top-hat
+# partition) and reroute round what violations are left
+set ::drt_mend_procs_only 1
 source $::env(FLOW_DIR)/drt_mend.tcl
+drt_mend_route $route_args
+drt_mend $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt
 if { ![design_is_routed] } {
   utl::error FLW 972 "Unrouted nets after the physical ECO."
 }

@@ -139,6 +139,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["up_last"]
+reason = "the stage counts the beats of a row itself and drives dn_last from that count; up_last is stored with each beat only for the simulation assertion that compares it with the count, so synthesis leaves it unread"
+
 # POWER
 # The partition is fed where the top's M8 straps land their via stacks on its M5 straps. The top grid has
 # M8 straps every 10.8 um from 2.0 um and the partitions stand 9.984 um above the top's origin, so the
