@@ -5,7 +5,8 @@ One row a run that decided something. Slack is at SS (``ss`` Liberty, 5% OCV, 25
 uncertainty) and hold at FF. Up to placement the clocks are ideal and slack is the flow's own
 timer; after the tree it is the flow's timer with propagated clocks; for routed levels it is
 sign-off's (``signoff run``, extracted parasitics). Overflow is the global-route figure of the
-stage named, DRC the detailed router's count, or sign-off's where the row says so.
+stage named, DRC the detailed router's count, or sign-off's where the row says so. Global-route
+rows marked (GR) are timed on global-route parasitics, the others on placement parasitics.
 
 ==========================  ================  ==================  ========  =========  =========  =============  ===  ===========
 run                         level             stage               WNS (ps)  TNS (ps)   hold (ps)  overflow       DRC  area (um2)
@@ -23,7 +24,7 @@ project tree hooks          ``morph_stage``   tree+repair         -2.6      -9.1
 project tree hooks          ``morph_tophat``  tree+repair         +3.8      0          -50.6      --             --   12,968
 SLVT tree buffers           ``morph_stage``   tree+repair         -0.3      -0.3       -20.6      --             --   --
 first outline               ``morph_tophat``  place, new RTL      --        --         --         3,852          --   --
-220 x 120.7, empty channels ``morph_tophat``  place               --        --         --         0              --   --
+220x120.7, empty channels   ``morph_tophat``  place               --        --         --         0              --   --
 220 x 120.7, routed         ``morph_tophat``  tree, route         -0.3      --         -45.4      0 (20%)        0    --
 Vt-swap ECO, sign-off       ``morph_tophat``  routed, sign-off    -103.5    -106.1     -87.1      0              0    13,067
 after the tree              ``morph_stage``   global route        --        --         --         91 (20%)       --   --
@@ -36,6 +37,15 @@ stage tree views, glue      ``morph_top``     global route        -87.7     --  
 stage tree views, glue      ``morph_top``     detailed route      --        --         --         0              0    --
 scan by leaf, rebuilt       ``morph_stage``   detailed route      --        --         --         50 (20%)       3    --
 stage views of the tree     ``morph_top``     global, detailed    -90.0     -382.7     +10.8      0              0    --
+15 passes, 12 threads       ``morph_stage``   detailed route      --        --         --         50 (20%)       4    --
+Vt-swap ECO, sign-off       ``morph_stage``   routed, sign-off    -359.1    -23,210    -141.8     50 (20%)       4    11,744
+clock nets on M4 and up     ``morph_stage``   global route (GR)   -722.4    --         -310.2     --             --   --
+SRAM buffers at driver      ``morph_stage``   global route (GR)   -1,020.6  -131,232   -353.5     --             --   --
+stage GR views              ``morph_top``     tree+repair         -170.0    --         --         --             --   --
+pin slew limit 320 ps       ``morph_top``     tree+repair         -2.8      --         --         --             --   --
+pin slew limit 320 ps       ``morph_top``     global route        -1.3      --         +10.2      0              --   --
+pin slew limit 320 ps       ``morph_top``     detailed route      --        --         --         0              0    --
+Vt-swap ECO, sign-off       ``morph_top``     routed, sign-off    -107.5    -607.1     -61.4      0              0    300.6
 ==========================  ================  ==================  ========  =========  =========  =============  ===  ===========
 
 Area is the flow's design area (cells and macros) after repair; for the first syntheses it is the
@@ -64,8 +74,11 @@ Records:
 * ``2026-12-25-signoff.rst``: the sign-off runs, with the command's own lines
 * ``2026-12-25-scan-by-leaf.rst``: hold buffers on the shift paths, the chains stitched again by
   clock leaf, both partitions rebuilt, the top's cluster glue
+* ``2026-12-26-stage-and-top-routed.rst``: the stage and the top routed to GDS, their sign-off
+  runs, the stage's late clock gates, the top's pin slew limit and the physical ECO
 
 Pictures of the placed levels: ``morph_stage_placed.png``, ``morph_tophat_placed.png``,
-``morph_top_placed.png``; of the routed top-hat partition: ``morph_tophat_routed.png``.
+``morph_top_placed.png``; of the routed levels: ``morph_tophat_routed.png``,
+``morph_stage_routed.png``, ``morph_top_routed.png``.
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote.

@@ -10,35 +10,38 @@ boundary for the whole engine.
 
 ![routed top-hat partition](runs/morph_tophat_routed.png)
 
-The design is not signed off. The top-hat partition is routed to GDS and has had a whole
-`signoff run` after its rebuild (24 checks pass; slack, clocks and electrical open). The stage
-was rebuilt with its scan chains stitched by clock leaf and was in detailed routing at this
-commit (3 violations left since pass 27, at one bank corner); the top was routed with no
-violation on the stage's views from its tree database, and waits for the stage's GDS, so
-neither has a sign-off run yet.
+The design is not signed off. Every level is routed to GDS and has had a whole `signoff run` in
+both modes: the top-hat partition (24 checks pass; slack, clocks and electrical open), the stage
+(22 pass; routing, ir, slack, clocks and electrical open) and the top (23 pass; ir, drc, slack, clocks, electrical and levels failed, in a run made
+before its pending rows were written). The stage
+misses timing by hundreds of picoseconds once routed: clock gates sharing a leaf with long SRAM
+clock wires arrive 200 ps late, and long data nets were not repaired after global routing.
 
 ## Targets and results
 
-Figures come from the rebuilt top-hat partition's routed database and `signoff run` (flow at
-b352e59, recorded in `runs/2026-12-25-scan-by-leaf.rst`), and from the estimates named in each
-row. Routed figures are sign-off's (`signoff run`, extracted parasitics); the others are the
-flow's own timer and are estimates.
+Figures come from the runs recorded in `runs/2026-12-26-stage-and-top-routed.rst`: the stage
+routed with the flow of commit 90ec5ea and `DETAILED_ROUTE_END_ITERATION = 15`, its ECO, finish
+and views and the top's tree, routing, ECO and finish with the flow of d4d076e, and `signoff
+run` with the configurations of 31806ae; the top-hat partition's from its build of the previous
+session (flow b352e59, `runs/2026-12-25-scan-by-leaf.rst`). Routed figures are sign-off's
+(`signoff run`, extracted parasitics) or the project's own checks (`make own-checks`, flat
+timing on each level's final netlist and SPEF); estimates are named as such.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C | 1.125 GHz (888 ps) | top-hat routed -15.2 ps (7 endpoints, ret_valid); stage after the tree -0.7 ps; top at global route on the stage's tree views -87.7 ps (stage 3 into the cluster) | `runs/2026-12-25-scan-by-leaf.rst` |
-| hold | met at every corner | top-hat routed -38.5 ps at FF on 91 stream-input endpoints; stage after the tree -37.6 ps (39 link inputs); top +10.3 ps at global route | `runs/2026-12-25-scan-by-leaf.rst` |
-| throughput | 4 pixels a cycle, 64 cycles a row | 64.00 cycles a row | bench `+test=workload` |
-| ring clock, modes | 250 MHz asynchronous; func and shift (200 MHz) | constrained in both modes at every level; sign-off's `sdc`, `constrained` and `crossings` pass in the top-hat partition | `runs/2026-12-25-signoff.rst` |
-| stream and ring port budgets | 400 ps; 1.6 ns | in the SDCs; every port register of the top-hat partition within 44.4 ps of the mean clock arrival (sign-off `clocks` port skew passes) | `runs/2026-12-25-scan-by-leaf.rst` |
-| H-tree tap spread | 30 ps | 17.5 ps at SS, 9.0 ps at FF (the flow's estimate, stage tree views) | `runs/runs.rst` |
-| insertion, skew | 595 ps; 100 ps over both levels | root to tap 300 to 346 ps at SS; inside the stage 331 to 405 ps at SS after the tree, so insertion misses | `runs/2026-12-25-partition-routing.rst` |
-| hold buffers | under 10% of cell area | top-hat 1.50% routed; stage 1.39% after the tree (8.33% before the chains were stitched by clock leaf) | `make own-cell-mix-LEVEL`, `runs/2026-12-25-scan-by-leaf.rst` |
-| SLVT cells | at most 28% a level | top-hat 11.63% routed | `make own-cell-mix-LEVEL` |
-| utilisation | 53% in both partitions | stage 53.5% placed; top-hat 48.7% placed, 49.6% routed (widened for routing) | `runs/2026-12-25-tophat-channels.rst` |
+| main clock at SS, 0.63 V, 100 C | 1.125 GHz (888 ps) | top-hat -15.2 ps (7 endpoints); stage -359.1 ps (214 endpoints); top -107.5 ps (19 endpoints, stage 3 into the register cluster); flat over both levels -359.1 ps | `runs/2026-12-26-stage-and-top-routed.rst` |
+| hold | met at every corner | top-hat -38.5 ps at FF (91 stream inputs); stage -141.8 ps (936 endpoints); top -61.4 ps (13, scan inputs into stage 3); flat -141.3 ps at FF | `runs/2026-12-26-stage-and-top-routed.rst` |
+| throughput | 4 pixels a cycle, 64 cycles a row | 64.00 cycles a row | sign-off `bench` at every level |
+| ring clock, modes | 250 MHz asynchronous; func and shift (200 MHz) | constrained in both modes at every level; sign-off's `sdc`, `constrained` and `crossings` pass at every level | `runs/2026-12-26-stage-and-top-routed.rst` |
+| stream and ring port budgets | 400 ps; 1.6 ns | in the SDCs; sign-off's port skew passes at every level | `runs/2026-12-26-stage-and-top-routed.rst` |
+| H-tree tap spread | 30 ps | 35.0 ps at SS, 27.4 ps at FF (own check, routed) | `runs/2026-12-26-stage-and-top-routed.rst` |
+| insertion, skew | 595 ps; 100 ps over both levels | insertion 894.3 ps at SS, 693.4 ps at FF; skew 426.9 ps at SS, 370.1 ps at FF (own checks, routed) | `runs/2026-12-26-stage-and-top-routed.rst` |
+| hold buffers | under 10% of cell area | top-hat 1.50%, stage 1.39%, top 4.49% | `make own-checks` |
+| SLVT cells | at most 28% a level | top-hat 11.63%, stage 13.36%, top 43.86% (miss) | `make own-checks` |
+| utilisation | 53% in both partitions | stage 55.3%; top-hat 49.6% (widened for routing) | `make own-checks` |
 | top channels | at most 10 um | 9.984 um between partitions; 47.4 um free above the top-hat | `doc/spec.rst` |
-| routing layers | partitions M1-M5, top to M7, M8/M9 power | top-hat routed clean on M2-M5 (sign-off `routing`, `lvs`, `drc` pass) | `runs/2026-12-25-signoff.rst` |
-| static IR drop | 3% per rail (1% partitions, 2% top) | top-hat passes sign-off's `ir` | `runs/2026-12-25-signoff.rst` |
+| routing layers | partitions M1-M5, top to M7, M8/M9 power | top-hat and top routed clean (sign-off `routing` and `lvs` pass at both; `drc` passes in the partitions and fails at the top); stage 4 router violations at one bank corner | `runs/2026-12-26-stage-and-top-routed.rst` |
+| static IR drop | 3% per rail (1% partitions, 2% top) | top-hat passes; stage 4.74% VDD, 3.82% VSS; top 2.18% VDD | `runs/2026-12-26-stage-and-top-routed.rst` |
 | size | about 124,000 cells, 72 SRAMs | 260,600 cells at first synthesis, 60 SRAMs (`CHORDS = 3`) | `runs/2026-12-25-first-synthesis.rst` |
 
 ## What is closed and open
@@ -53,31 +56,47 @@ Closed:
 - constraints by level and mode (`constraints/`), sign-off configurations (`signoff/`)
 - the flow from RTL to GDS for every level (`flow/`): scan stitched by location and again by
   clock leaf after the tree, the project's clock-tree hooks, the top's scripted H-tree and
-  register cluster, routing, a Vt-swap ECO on the routed database (`make eco-LEVEL`), the final
-  stage and the partitions' LEF and Liberty (slow, typical, fast, one corner a session)
+  register cluster with a slew limit on the partitions' pins, routing with a mend stage for what
+  the router leaves, a Vt-swap ECO (`make eco-LEVEL`) and a physical ECO (`make
+  eco-route-LEVEL`) on the routed database, the final stage and the partitions' LEF and Liberty
+  (slow, typical, fast, one corner a session)
+- every level routed to GDS with a whole `signoff run` in both modes, recorded in `runs/`, with
+  `gatesim`, `lvs`, `equiv`, `mutants` and `bench` passing at every level and `drc` in both
+  partitions; on the final netlists every scan chain flushes and no control output is unknown
+  after reset (`make scan-shift reset-xprop`)
 - the project's own sign-off scripts (`checks/`, `checks/sim/`), each seen failing on a spoilt
-  input, run by `make signoff` after the sign-off command
-- the top-hat partition rebuilt from the current RTL, routed to GDS with no router violation and
-  a whole `signoff run` (24 checks pass, `gatesim` 16 of 16 among them), and the project's own
-  checks on it: hold buffers 1.50%, SLVT 11.63%, utilisation 49.6%, scan shift through both
-  chains, no control output unknown after reset
+  input, run by `make signoff` after the sign-off command, and run here on the routed levels
+  (`make own-checks`: 11 pass, 12 fail, listed in the run record)
 
-Open:
-- the stage and the top have no GDS and no sign-off run at this commit, so flat timing across
-  both levels and the H-tree tap, insertion and skew checks have not run on routed results
-- the top-hat partition's setup (-15.2 ps at SS, 7 endpoints), hold (-38.5 ps at FF on 91
-  stream inputs), clock slew (108.7 ps against 60 ps at TT on 1 pin) and signal slew (0.43 ns
-  against 0.32 ns on 20 pins), each in `signoff/pending`. The stream inputs' D pins also end
-  setup paths from inside, so repair_timing leaves them; one HB4xp67 behind a port buffer
-  gives +36 ps of hold for 112 ps of setup, about what the budgets leave
-- insertion over both levels will exceed 595 ps: root to tap is 300 to 346 ps at SS and the
-  stage's registers about 300 to 400 ps inside
+Open (each sign-off miss stands in `signoff/pending` with its figure):
+- the stage's timing: -359.1 ps of setup and -141.8 ps of hold routed. Clock gates on a leaf that
+  also feeds three SRAM clock buffers placed at the SRAMs arrive 200 ps late at FF; with those
+  buffers at their driver the gate's delay fell from 288 to 34 ps at global route, but the nets
+  to the banks' write-data pins then read -1,020.6 ps on global-route parasitics. Long data nets
+  also need repair after global routing. The stage's clock and signal slew follow from the same
+  causes
+- the stage's 4 router violations at input bank 2's pin-edge corner; the mend stage has not yet
+  run on it
+- static IR drop in the stage (4.74%) and at the top (2.18%), not yet diagnosed
+- the top's `drc`: M6 wider than 640 nm (2,110 markers, not yet traced), the H-tree's double
+  width on M6 and M7 (an even multiple of the minimum, which the deck forbids) and 2 markers
+  inside stage 3; and `levels`, which follows the partitions' open runs
+- the top's setup (-107.5 ps) and hold (-61.4 ps, scan inputs into stage 3), its ring_clk
+  register clock slew (219.6 ps on 64 pins) and one pin of signal slew; its SLVT share (43.86%)
+  from the Vt ECO on a small cell count
+- insertion (894.3 ps) and skew (426.9 ps) over both levels, and the H-tree tap spread at SS
+  (35.0 ps)
+- the top-hat partition's setup (-15.2 ps), hold (-38.5 ps at FF on 91 stream inputs, whose
+  setup leaves too little room for delay cells: a trial of the physical ECO mended 26 of 116 in
+  the flow's timer, and its reroute did not converge), clock slew
+  (108.7 ps on 1 pin) and signal slew (0.43 ns on 20 pins)
 - the top-hat partition's utilisation is 49.6% against 53%, and the area above it (47.4 um) misses
   the 10 um channel target
 - the engine is about twice the planned cell count even at the smallest accepted `CHORDS`
-- mutant survivors at the top level (26 of 30 and 16 of 20), listed in the run records
+- mutant survivors, listed in the run records
 - no target writes the top's own LEF and Liberty
-- RTL freeze is not declared: the stage and the top have not been through sign-off
+- RTL freeze is not declared: the stage and the top do not meet their targets, and the fixes may
+  still call for RTL changes
 
 ## Running it
 
@@ -92,10 +111,10 @@ and `signoff run --early` at every level, and ends with `N passed, N failed`.
 `make signoff` builds every level from a clean checkout to GDS (route, ECO, finish, the
 partitions' views, then the top), runs `signoff run` on each level, the project's own checks
 (`make own-checks`) and the gate-level scan and reset simulations (`make scan-shift reset-xprop`).
-It takes several hours; the stage's detailed routing alone took about two hours on 8 threads.
+It takes several hours; the stage's detailed routing alone took two hours on 12 threads.
 
 Other targets: `make synth-LEVEL`, `make place-LEVEL`, `make cts-LEVEL`, `make route-LEVEL`,
-`make eco-LEVEL`, `make finish-LEVEL`, `make repair-LEVEL`, `make abstract-LEVEL`,
+`make eco-LEVEL`, `make eco-route-LEVEL`, `make finish-LEVEL`, `make repair-LEVEL`, `make abstract-LEVEL`,
 `make check-floorplan-LEVEL`, `make layout-LEVEL`. The model's cases are
 regenerated with `python3 model/make_cases.py`, its unit tests run with
 `python3 model/test_morph_model.py`, and `python3 model/bank_schedule.py` checks the bank
