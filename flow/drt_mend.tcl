@@ -5,8 +5,10 @@
 # edge meets its lower edge. Later passes only repeat the same tiles, so the
 # route step ends at DETAILED_ROUTE_END_ITERATION and this script mends what
 # is left: it reads the router's final report, removes the wires of every
-# net named in a violation and of every net whose pins' bounding box comes
-# within DRT_MEND_REACH um of one, and routes again with the rest held in place.
+# net named in a violation and of every net whose global-route guides (or,
+# without guides, its pins' bounding box) come within DRT_MEND_REACH um of
+# one (the pins' box alone took 430 nets on the stage and 6,032 in a
+# physical ECO of the top-hat partition), and routes again with the rest held in place.
 # It repeats up to DRT_MEND_ROUNDS times; violations left after that stay
 # listed in the router's report, with a warning, for sign-off to judge.
 
@@ -145,16 +147,31 @@ proc drt_mend { report } {
       lappend windows [list [expr { round($x0 * $dbu) - $reach }] [expr { round($y0 * $dbu) - $reach }] \
                             [expr { round($x1 * $dbu) + $reach }] [expr { round($y1 * $dbu) + $reach }]]
     }
+    # Nets with a global-route guide near a violation, or with no guides
+    # and their pins' box near one
     foreach net [$block getNets] {
       if { [$net isSpecial] || [$net getWire] eq "NULL" } { continue }
-      set bbox [$net getTermBBox]
-      set wx0 [$bbox xMin]; set wy0 [$bbox yMin]; set wx1 [$bbox xMax]; set wy1 [$bbox yMax]
-      foreach window $windows {
-        lassign $window x0 y0 x1 y1
-        if { $wx0 <= $x1 && $wx1 >= $x0 && $wy0 <= $y1 && $wy1 >= $y0 } {
-          dict set victims [$net getName] $net
-          break
+      set net_boxes {}
+      foreach guide [$net getGuides] {
+        lappend net_boxes [$guide getBox]
+      }
+      if { [llength $net_boxes] == 0 } {
+        set net_boxes [list [$net getTermBBox]]
+      }
+      set near 0
+      foreach bbox $net_boxes {
+        set wx0 [$bbox xMin]; set wy0 [$bbox yMin]; set wx1 [$bbox xMax]; set wy1 [$bbox yMax]
+        foreach window $windows {
+          lassign $window x0 y0 x1 y1
+          if { $wx0 <= $x1 && $wx1 >= $x0 && $wy0 <= $y1 && $wy1 >= $y0 } {
+            set near 1
+            break
+          }
         }
+        if { $near } { break }
+      }
+      if { $near } {
+        dict set victims [$net getName] $net
       }
     }
     utl::info FLW 965 "Mend round $round: [llength $boxes] violations, rerouting\
