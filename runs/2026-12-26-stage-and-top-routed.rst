@@ -139,9 +139,17 @@ had its own ``--out``::
 
 ``routing``, ``lvs``, ``gatesim``, ``equiv``, ``mutants``, ``bench`` and ``coverage`` pass.
 The M6.W.3 and M7.W.3 markers lie where the H-tree runs at double width (twice the minimum,
-which the rule forbids); M6.W.2 and M4.W.5 are not yet traced to their shapes. A second run
-with the pending rows and the top-hat partition's report in ``build/signoff`` was started at the
-end of this session.
+which the rule forbids). The M6.W.2 markers fall on the crossings of the top grid's M5 straps
+(x = 1.38 + 5.4 k um and 0.192 um beyond, from ``flow/morph_top/pdn.tcl``) with its 1.6 um M8
+straps (y = 27.88 um falls on the second net's M8 straps, 6.28 + 10.8 k um): the M5-to-M8 via stacks leave M6 pads as tall as the
+M8 strap, against 640 nm. The shapes themselves were not read. M4.W.5 is not yet traced. For the second run the top-hat partition's report of the previous record (same GDS) was copied
+into ``build/signoff/morph_tophat``, where ``levels`` looks, and the top's pending rows were
+written. ``signoff run signoff/morph_top.toml -j 8 --record`` (3,423 s) then ends, with the same
+figures as the first::
+
+    SIGNOFF OPEN morph_top (not signed off): 23 passed; open: ir, drc, slack, clocks, electrical, levels
+    fail morph_stage: build/signoff/morph_stage/report.json says OPEN
+    fail morph_tophat: build/signoff/morph_tophat/report.json says OPEN
 
 Gate-level simulations
 ----------------------
@@ -196,4 +204,7 @@ with DRT-1231 on the first attempt; routing now goes through the mend's procedur
 On the same copy the second attempt routed past DRT-1231 (one pin, attempt 2), but detailed
 routing settled at 252 violations and the mend's first round took the wires of 6,032 nets (its
 2 um reach counts every net whose pins' box comes near a violation), so the trial was stopped.
-The physical ECO is not in ``make signoff``; its reach and the size of its reroute come next.
+The mend now picks the nets to reroute by their global-route guides instead: on the routed
+top-hat partition with one planted violation it took 67 nets (390 by the pins' box) and routed to
+no violation in one round. The physical ECO is not in ``make signoff``; it has not been run again
+with that change.

@@ -24,7 +24,7 @@ morph_top,exceptions,12
 morph_top,hold_slack_ns,-0.061447
 morph_top,max_delays_ns,0.888
 morph_top,period_ns,0.888
-morph_top,power_mw,422.202
+morph_top,power_mw,475.486
 morph_top,setup_slack_ns,-0.107506
 morph_top,synth_cells,378
 morph_top,timed_endpoints,1566

@@ -12,8 +12,7 @@ boundary for the whole engine.
 
 The design is not signed off. Every level is routed to GDS and has had a whole `signoff run` in
 both modes: the top-hat partition (24 checks pass; slack, clocks and electrical open), the stage
-(22 pass; routing, ir, slack, clocks and electrical open) and the top (23 pass; ir, drc, slack, clocks, electrical and levels failed, in a run made
-before its pending rows were written). The stage
+(22 pass; routing, ir, slack, clocks and electrical open) and the top (23 pass; ir, drc, slack, clocks, electrical and levels open). The stage
 misses timing by hundreds of picoseconds once routed: clock gates sharing a leaf with long SRAM
 clock wires arrive 200 ps late, and long data nets were not repaired after global routing.
 
@@ -78,7 +77,8 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
 - the stage's 4 router violations at input bank 2's pin-edge corner; the mend stage has not yet
   run on it
 - static IR drop in the stage (4.74%) and at the top (2.18%), not yet diagnosed
-- the top's `drc`: M6 wider than 640 nm (2,110 markers, not yet traced), the H-tree's double
+- the top's `drc`: M6 wider than 640 nm (2,110 markers, which lie where the M5-to-M8 via
+  stacks meet the 1.6 um M8 straps), the H-tree's double
   width on M6 and M7 (an even multiple of the minimum, which the deck forbids) and 2 markers
   inside stage 3; and `levels`, which follows the partitions' open runs
 - the top's setup (-107.5 ps) and hold (-61.4 ps, scan inputs into stage 3), its ring_clk
