@@ -6,11 +6,42 @@ set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 
 # CORE GRID
 # Rails on M1 and M2, straps on M5. The straps are the partition's supply
-# pins, where the top lands its via stacks.
+# pins, where the top lands its via stacks. Their width and pitch come from
+# the partition's configuration (PDN_STRAP_WIDTH, PDN_STRAP_PITCH).
+set strap_width [expr { [info exists ::env(PDN_STRAP_WIDTH)] ? $::env(PDN_STRAP_WIDTH) : 0.12 }]
+set strap_pitch [expr { [info exists ::env(PDN_STRAP_PITCH)] ? $::env(PDN_STRAP_PITCH) : 5.4 }]
 define_pdn_grid -name {core} -voltage_domains {CORE} -pins {M5}
 add_pdn_stripe -grid {core} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
-add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.3} -extend_to_boundary
+add_pdn_stripe -grid {core} -layer {M5} -width $strap_width -spacing {0.072} -pitch $strap_pitch -offset {0.3} \
+  -extend_to_boundary
+# Masters named in PDN_DENSE_MASTERS get a second strap pair half a pitch
+# from the regular ones wherever the pair lies over an instance, so that
+# their supply bars meet straps at half the pitch. These straps are pins too.
+if { [info exists ::env(PDN_DENSE_MASTERS)] } {
+  set core_x0 [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+  set pair [expr { 2 * $strap_width + 0.072 }]
+  set offsets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [lsearch -exact $::env(PDN_DENSE_MASTERS) [[$inst getMaster] getName]] < 0 } {
+      continue
+    }
+    set x0 [ord::dbu_to_microns [[$inst getBBox] xMin]]
+    set x1 [ord::dbu_to_microns [[$inst getBBox] xMax]]
+    for { set k 0 } { $core_x0 + 0.3 + ($k + 0.5) * $strap_pitch < $x1 } { incr k } {
+      set offset [format %.3f [expr { 0.3 + ($k + 0.5) * $strap_pitch }]]
+      set left [expr { $core_x0 + $offset - $strap_width / 2.0 }]
+      if { $left >= $x0 && $left + $pair <= $x1 && [lsearch -exact $offsets $offset] < 0 } {
+        lappend offsets $offset
+      }
+    }
+  }
+  foreach offset $offsets {
+    add_pdn_stripe -grid {core} -layer {M5} -width $strap_width -spacing {0.072} -pitch $strap_pitch \
+      -offset $offset -number_of_straps 1 -extend_to_boundary
+  }
+  puts "Dense strap pairs at core offsets: $offsets"
+}
 add_pdn_connect -grid {core} -layers {M1 M2}
 add_pdn_connect -grid {core} -layers {M2 M5}
 

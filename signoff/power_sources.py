@@ -13,17 +13,27 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 MARGIN = 1.08
-STRAP_PITCH = 5.4
-STRAP_FIRST = {"VSS": 1.38, "VDD": 1.572}
-STACK_PITCH = 10.8
-STACK_FIRST = {"VSS": 3.896, "VDD": 7.096}
+# M5 strap grid of each partition: pitch and the first strap's centre per net
+# (VSS at the offset, VDD one strap width and 0.072 um of spacing further)
+STRAPS = {
+    "morph_stage": (5.4, {"VSS": 1.38, "VDD": 1.38 + 0.216 + 0.072}),
+    "morph_tophat": (5.4, {"VSS": 1.38, "VDD": 1.38 + 0.12 + 0.072}),
+}
+# The stage's second strap pairs over its three register files (PDN_DENSE_MASTERS), half a pitch
+# from the regular ones: the files stand at x = 27.972, 207.846 and 267.786 um (flow/morph_stage/
+# macros.tcl), and flow/pdn_partition.tcl prints the core offsets 30.0, 208.2 and 267.6 um.
+EXTRA = {
+    "morph_stage": {"VSS": [31.08, 209.28, 268.68], "VDD": [31.368, 209.568, 268.968]},
+}
+STACK_PITCH = 5.4
+STACK_FIRST = {"VSS": 3.896, "VDD": 1.196}
 OUTLINE = {"morph_stage": "STAGE", "morph_tophat": "TOPHAT"}
 BEGIN = "# POWER\n"
 COMMENT = """# POWER
 # The partition is fed where the top's M8 straps land their via stacks on its M5 straps. The top grid has
-# M8 straps every 10.8 um from 2.0 um and the partitions stand 9.984 um above the top's origin, so the
-# stacks of VDD lie at y = 7.096 + 10.8 k and those of VSS at y = 3.896 + 10.8 k, on every M5 strap of the
-# net. Written by signoff/power_sources.py from the outline in flow/partitions.mk.
+# M8 straps every 5.4 um (VSS centred at 3.08 um, VDD at 5.78 um) and the partitions stand 9.984 um above
+# the top's origin, so the stacks of VDD lie at y = 1.196 + 5.4 k and those of VSS at y = 3.896 + 5.4 k, on
+# every M5 strap of the net. Written by signoff/power_sources.py from the outline in flow/partitions.mk.
 """
 
 
@@ -54,7 +64,9 @@ def section(level):
     lines = [COMMENT.rstrip("\n"), "[power]"]
     for net in ("VDD", "VSS"):
         lines.append(f"sources.{net} = [")
-        for x in points(STRAP_FIRST[net], STRAP_PITCH, core_x1):
+        strap_pitch, strap_first = STRAPS[level]
+        xs = points(round(strap_first[net], 3), strap_pitch, core_x1) + EXTRA.get(level, {}).get(net, [])
+        for x in sorted(xs):
             row = ", ".join(f'["M5", {x:g}, {y:g}]' for y in points(STACK_FIRST[net], STACK_PITCH, core_y1))
             lines.append(f"  {row},")
         lines.append("]")

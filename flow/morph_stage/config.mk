@@ -8,11 +8,31 @@ export CORE_AREA := $(call partition_core,$(STAGE_CORE_WIDTH),$(STAGE_CORE_HEIGH
 export IO_CONSTRAINTS = $(FLOW_DIR)/morph_stage/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/morph_stage/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn_partition.tcl
+# M5 straps of 0.216 um every 5.4 um (0.12 um in the top-hat partition), with
+# a second pair between them over each register file. Those draw 6.7 mW each
+# on 6.1 x 16.8 um, and with 0.12 um straps every 5.4 um, fed every 10.8 um,
+# sign-off read 4.7% of static drop there. The own estimate of
+# flow/ir_estimate.tcl on the routed stage read 46.4 mV there with that grid,
+# and 8.0 mV with this one fed every 5.4 um (13.7 mV with 0.12 um straps).
+# Straps every 2.7 um everywhere read the same 8.0 mV, but their M2-to-M5
+# stacks took 12% of M3 and 14% of M5 from global routing, which then
+# overflowed.
+export PDN_STRAP_WIDTH = 0.216
+export PDN_STRAP_PITCH = 5.4
+export PDN_DENSE_MASTERS = fakeregfile_32x46
 
 # PLACEMENT AND ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export PLACE_DENSITY ?= 0.62
+
+# CLOCK TREE
+# The 202 clock gates form the tree's macro branch, which the builder
+# clustered by fours within 168 um: one leaf of the routed stage ran 489 um of
+# global route to a gate 77 um away across two banks. Clusters of gates stay
+# within 50 um here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
+  -macro_clustering_max_diameter 50
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_prepare.tcl
