@@ -16,7 +16,8 @@ if {$::env(LEAF_BALANCE_PS) > 0} {
 # whose driver makes the SRAM switch about 50 ps (at FF) ahead of the registers' mean arrival.
 # Its inputs then meet their 50 ps hold without a chain of buffers. Arrivals are the drivers'
 # early ones taken back through the 5% derate, the wire to the buffer adds 0.0017 ps per square
-# micron on M5 at FF and the buffer stage 35 ps (as measured). Gated branches are never used.
+# micron on M5 at FF and each of the two buffer stages 35 ps (as measured). Gated branches are
+# never used.
 set target [expr {[mean_clock_arrival clk fast] - $::env(SRAM_CLOCK_LEAD)}]
 set micron [[ord::get_db_block] getDbUnitsPerMicron]
 set drivers {}
@@ -38,23 +39,35 @@ foreach sram [get_cells -filter "ref_name =~ fake*"] {
   foreach driver $drivers {
     lassign $driver output arrival driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    set cost [expr {abs($arrival + 0.0017 * $distance ** 2 + 35 - $target) + 0.3 * $distance}]
+    set cost [expr {abs($arrival + 0.0017 * $distance ** 2 + 2 * 35 - $target) + 0.3 * $distance}]
     if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $output $arrival $distance] }
   }
   lassign $best cost output arrival distance
   foreach pin $pins {
     connect_pin [get_nets -of_objects $output] $pin
   }
-  lappend srams [list $pins $x $y]
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $output]] getLocation] driver_x driver_y
+  lappend srams [list $pins $x $y [expr {$driver_x / double($micron)}] [expr {$driver_y / double($micron)}]]
   puts [format "SRAM clock %s from %s, driver at %.1f ps (FF), target %.1f, %.0f um away" \
     [get_full_name $sram] [get_full_name $output] $arrival $target $distance]
 }
 
-# The buffers go in once the new loads have parasitics
+# The buffers go in once the new loads have parasitics. Each SRAM gets two:
+# one beside its clock pin, for the pin's slew, and one beside the tree
+# buffer that drives it, so that the wire to the SRAM is on a net of its own.
+# With only the buffer at the SRAM, up to 90 um of routed wire on M2 and M3
+# lay on the tree's leaf net, and the clock gates sharing that leaf saw
+# 200 ps of wire delay at FF in the routed stage (chord 0's u_gate_buffer_b);
+# with only the buffer at the driver, the SRAM clock pins' slew reached
+# 164 ps at SS on global-route parasitics.
 estimate_parasitics -placement
 foreach sram $srams {
-  lassign $sram pins x y
-  insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -load_pins $pins -location [list $x $y] -buffer_name sram_clock
+  lassign $sram pins x y driver_x driver_y
+  set near [insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -load_pins $pins -location [list $x $y] \
+    -buffer_name sram_clock]
+  set input [get_pins -of_objects [get_cells [get_name $near]] -filter "direction == input"]
+  insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -load_pins $input -location [list $driver_x $driver_y] \
+    -buffer_name sram_clock_tap
 }
 estimate_parasitics -placement
 

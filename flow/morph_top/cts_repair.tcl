@@ -17,6 +17,52 @@ if { [info procs trim_htree] != "" } {
   trim_htree
 }
 
+# RING CLOCK LEAVES
+# The ring_clk tree spans the die, and the builder left some leaf buffers far
+# from their registers: in the top's second routed run clkbuf_3_5_3 stood at
+# x = 1,295 um in the south margin and fed twelve ring exit registers at x =
+# 1,483 um, 213 um of leaf wire and 220 ps of clock slew at TT. Each leaf
+# buffer of the tree moves to the middle of its registers when it stands more
+# than 20 um away; legalisation then finds it a site.
+set micron [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![string match clkbuf_*ring_clk_regs [$inst getName]] } {
+    continue
+  }
+  set net ""
+  foreach term [$inst getITerms] {
+    if { [$term isOutputSignal] } {
+      set net [$term getNet]
+    }
+  }
+  if { $net eq "" || $net eq "NULL" } {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach term [$net getITerms] {
+    if { [$term isInputSignal] && [[$term getMTerm] getSigType] == "CLOCK" && \
+         [[[$term getInst] getMaster] isSequential] } {
+      lassign [$term getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if { [llength $xs] == 0 || [llength $xs] != [llength [$net getITerms]] - 1 } {
+    continue
+  }
+  set cx [expr { round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0) }]
+  set cy [expr { round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0) }]
+  lassign [$inst getLocation] x y
+  if { abs($cx - $x) + abs($cy - $y) > 20 * $micron } {
+    utl::info FLW 956 [format "Ring clock leaf %s moved from (%.1f, %.1f) to (%.1f, %.1f) um." [$inst getName] \
+      [expr { $x / double($micron) }] [expr { $y / double($micron) }] [expr { $cx / double($micron) }] \
+      [expr { $cy / double($micron) }]]
+    $inst setLocation $cx $cy
+  }
+}
+estimate_parasitics -placement
+
 # CLUSTER LATENCY
 # The cluster's registers should follow their tap by the partitions' own
 # mean insertion, as the partitions' registers do. What the cluster's tree
@@ -60,6 +106,33 @@ stand_in_partition_clocks
 unset_dont_use [get_lib_cells */HB*]
 repair_timing_helper -setup
 repair_timing_helper -hold
+# PORT BUFFERS
+# The cluster's clk chain ends on scan_out[0] with no buffer: the chain's
+# last flop drove the port and a NOR gate, and sign-off's electrical check
+# failed port_buffers on it in the top's second run. Every output port that a
+# buffer does not drive gets one beside its pin.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if { [$bterm getIoType] != "OUTPUT" || [$bterm getNet] == "NULL" } {
+    continue
+  }
+  set driver ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [[$iterm getInst] getMaster]
+    }
+  }
+  if { $driver != "" && [string match BUF* [$driver getName]] } {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+  set y [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list [sta::find_pin [$bterm getName]]] \
+    -location [list $x $y] -buffer_name port_buffer
+  utl::info FLW 957 "Output port [$bterm getName] buffered."
+}
+estimate_parasitics -placement
+
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement

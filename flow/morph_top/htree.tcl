@@ -296,13 +296,17 @@ trim_htree
 
 # RULES
 # Tree buffers keep their places through every later legalisation (FIRM),
-# and the tree's nets get double width and spacing on M6 and M7.
+# and the tree's nets get at least double width and spacing on M6 and M7.
+# The kit's deck forbids a width that is an even multiple of the minimum
+# (M6.W.3, M7.W.3: the top's second sign-off run had 6 markers on the
+# double-width trunks), so the trunks take three times the minimum width
+# and twice the minimum spacing.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
 foreach layer_name {M6 M7} {
   set layer [$tech findLayer $layer_name]
-  lappend widths $layer_name [expr { 2 * [ord::dbu_to_microns [$layer getWidth]] }]
+  lappend widths $layer_name [expr { 3 * [ord::dbu_to_microns [$layer getWidth]] }]
   lappend spacings $layer_name [expr { 2 * [ord::dbu_to_microns [$layer getSpacing]] }]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
