@@ -34,6 +34,11 @@ engine comes to about 242,000 cells at 4 chords and 190,000 at 3, and 3 is neare
 124,000. A stage then holds 10 fakeram_256x128 (4 input banks and 2 extrema banks a chord) and 3
 fakeregfile_32x46, and the engine 4 x 13 + 8 = 60 SRAM macros.
 
+RTL freeze: the RTL is frozen at commit de56ca0, its last change. Line and branch coverage stand at
+99.8% in CI, and the misses that the routed levels still show in sign-off come from their clock
+trees, routing and power grids, not from the RTL. A later RTL change must name the report that
+calls for it.
+
 The RTL implements 3 and 4 chords and is built with 3. The bank schedule below also gives the
 tables for 5 chords, which fit the banks, so the schedule covers 3 to 5. Six chords would need
 more than 16 accesses a frame in 4 banks, which no schedule can give.
@@ -712,7 +717,9 @@ Clock structure
 ---------------
 
 The ``clk`` H-tree is a Tcl script at the top. Its trunks run on M6 (horizontal) and M7
-(vertical) with double width and spacing, and share those layers with the return bus. Its
+(vertical) with three times the minimum width and twice the minimum spacing, and share those
+layers with the return bus. The plan gave double width, which the kit's deck forbids (a width may
+not be an even multiple of the minimum, rules M6.W.3 and M7.W.3). Its
 buffers stand in channels and margins only, because the partitions cover the rest. It has six taps:
 the ``clk`` pin of each partition and one for the top cluster, whose small tree is built by CTS to
 the internal latency of a partition.
@@ -788,10 +795,13 @@ for the return link. Flat timing at FF checks every link.
 Power grid
 ----------
 
-Partitions have M1 and M2 rails and M5 straps of 0.12 um in VDD and VSS pairs every 2.16 um, with
-M4 and M5 grids over the macros and power pins on M5. The top has M8 and M9 straps with via stacks
-down to every partition M5 strap that they cross, and M1 and M2 rails with M5 straps in the
-channels and margins for its own cells. The SoC grid feeds the top at its M9 straps, and the top
+Partitions have M1 and M2 rails and M5 straps in VDD and VSS pairs, 0.216 um wide every 2.7 um
+in the stage and 0.12 um every 5.4 um in the top-hat partition, joined to the macros' M4 supply
+bars where they cross them, with power pins on M5. The top has M8 straps of 0.8 um every 5.4 um
+and M9 straps of 1.6 um every 21.6 um, with via stacks down to every partition M5 strap that the
+M8 straps cross (arrays of at most four rows, so that the M6 and M7 pads of a stack stay within
+the deck's 640 nm), and M1 and M2 rails with M5 straps in the channels and margins for its own
+cells. The SoC grid feeds the top at its M9 straps, and the top
 feeds each partition at the via stacks.
 
 The static IR limit of 3% per rail is shared between the levels, because their drops add. A
@@ -805,7 +815,10 @@ partition         macros                      macro power
 whole block       4 x 26.5 mW + 20 mW         126 mW
 ================  ==========================  ===========
 
-The cell power comes from the activity of the sustained workload run.
+The cell power comes from the activity of the sustained workload run. Sign-off's power analysis
+of the routed stage (``runs/2026-12-26-stage-and-top-routed.rst``) gave the macros 77.9 mW, three
+times the plan: about 5.7 mW a bank and 6.7 mW a register file, which on 6.1 x 16.8 um is what
+sets the stage's grid.
 
 Budgets
 -------
