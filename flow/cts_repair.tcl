@@ -11,6 +11,16 @@ if {$::env(LEAF_BALANCE_PS) > 0} {
   source $::env(FLOW_DIR)/leaf_balance.tcl
 }
 
+# SCAN CHAINS
+# Stitched again by clock leaf, ahead of hold repair. The restitch removes
+# buffers by odb, which the resizer's own records do not follow: with the
+# SRAM clock buffers inserted first, repair_design then crashed on a removed
+# pin (signal 11 in dbITerm::getInst), so the restitch comes first.
+if {$::env(SCAN_RESTITCH)} {
+  source $::env(FLOW_DIR)/scan_restitch.tcl
+  estimate_parasitics -placement
+}
+
 # SRAM CLOCK PINS
 # Each SRAM gets a clock buffer of its own beside its clock pins, fed from the tree net of clk
 # whose driver makes the SRAM switch about 50 ps (at FF) ahead of the registers' mean arrival.
@@ -70,13 +80,6 @@ foreach sram $srams {
     -buffer_name sram_clock_tap
 }
 estimate_parasitics -placement
-
-# SCAN CHAINS
-# Stitched again by clock leaf, ahead of hold repair
-if {$::env(SCAN_RESTITCH)} {
-  source $::env(FLOW_DIR)/scan_restitch.tcl
-  estimate_parasitics -placement
-}
 
 # REPAIR
 # Setup and hold at both corners, against the budgets as sign-off counts them. The HB delay

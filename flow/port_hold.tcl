@@ -6,7 +6,7 @@
 # tree, u_receiver.arrived[17] had 62.5 ps of setup at SS and -12.8 ps of
 # hold at FF, and repair_timing left it and 38 others (RSZ-0064): its delay
 # cells took more setup than the path had. This procedure tries each cell of
-# a list between the port's net and the endpoint, and keeps the one that
+# a list on the port's own branch of the path (port_hold_target), and keeps the one that
 # meets hold with the most setup left; where none meets hold, the one that
 # gains most while setup stays met. It reports what it could not mend.
 
@@ -23,6 +23,29 @@ proc port_hold_pins { margin } {
     }
   }
   return [dict values $pins]
+}
+
+# Where the delay goes: the input pin of the first gate with more than one
+# input on the endpoint's worst hold path from its port, so that the paths
+# from inside that meet the port's data there keep their setup. In the top-hat
+# partition's routed run, cells at the D pins of u_slave.head_data and
+# spare_data left -14 to -33 ps of hold there with 6 to 12 ps of setup, all
+# of it on the paths from inside. A path of buffers only gets the endpoint.
+proc port_hold_target { pin } {
+  set target $pin
+  foreach end [find_timing_paths -to $pin -path_delay min -group_path_count 1] {
+    foreach step [lreverse [[$end path] pins]] {
+      if { [get_property $step direction] ne "input" } { continue }
+      set inst [get_cells -quiet -of_objects $step]
+      if { [llength $inst] == 0 } { continue }
+      set inputs [get_pins -of_objects $inst -filter "direction == input"]
+      if { [llength $inputs] > 1 } {
+        set target $step
+        break
+      }
+    }
+  }
+  return $target
 }
 
 # One cell between the endpoint and its net; insert_buffer appends a number
@@ -45,12 +68,13 @@ proc port_hold_repair { hold_margin setup_margin cells } {
       set hold [get_property $pin slack_min]
       set setup [get_property $pin slack_max]
       if { $hold >= $hold_margin } { break }
-      set iterm [sta::sta_to_db_pin $pin]
+      set target [port_hold_target $pin]
+      set iterm [sta::sta_to_db_pin $target]
       lassign [$iterm getAvgXY] found x y
       set best ""
       set best_key ""
       foreach cell $cells {
-        set buffer [port_hold_insert $cell $pin $index $x $y]
+        set buffer [port_hold_insert $cell $target $index $x $y]
         set new_hold [get_property $pin slack_min]
         set new_setup [get_property $pin slack_max]
         # remove_buffers with a name that matches nothing strips every buffer
@@ -72,7 +96,7 @@ proc port_hold_repair { hold_margin setup_margin cells } {
         }
       }
       if { $best eq "" } { break }
-      port_hold_insert $best $pin $index $x $y
+      port_hold_insert $best $target $index $x $y
       incr index
     }
     set hold [get_property $pin slack_min]
