@@ -43,7 +43,11 @@ if { [info exists ::env(PDN_DENSE_MASTERS)] } {
   puts "Dense strap pairs at core offsets: $offsets"
 }
 add_pdn_connect -grid {core} -layers {M1 M2}
-add_pdn_connect -grid {core} -layers {M2 M5}
+# At most three cuts in a row in each rail stack: under 0.216 um straps the
+# default arrays had six cuts on V2 and four on V3, which block more of the
+# M3 tracks that the stage's router needs (its passes ran twice as slow as
+# with 0.12 um straps). The own IR estimate read the same drop either way.
+add_pdn_connect -grid {core} -layers {M2 M5} -max_columns 3
 
 # MACRO GRIDS
 # Bank and register file supplies are M4 bars across the macro, joined to

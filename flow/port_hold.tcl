@@ -25,22 +25,27 @@ proc port_hold_pins { margin } {
   return [dict values $pins]
 }
 
-# Where the delay goes: the input pin of the first gate with more than one
-# input on the endpoint's worst hold path from its port, so that the paths
-# from inside that meet the port's data there keep their setup. In the top-hat
-# partition's routed run, cells at the D pins of u_slave.head_data and
-# spare_data left -14 to -33 ps of hold there with 6 to 12 ps of setup, all
-# of it on the paths from inside. A path of buffers only gets the endpoint.
+# Where the delay goes: the input pin of the last gate with more than one
+# input on the endpoint's worst hold path from its port, where the port's
+# data meets the paths from inside, so that those keep their setup. In the
+# top-hat partition's routed run, cells at the D pins of u_slave.head_data
+# and spare_data left -14 to -33 ps of hold there with 6 to 12 ps of setup,
+# all of it on the paths from inside. The gate must drive the endpoint alone:
+# with the cell at the first such gate from the port, endpoints of
+# u_output.m_axis_tdata went from 14.5 ps of setup to -49 to -78 ps. Otherwise,
+# and on a path of buffers only, the cell goes at the endpoint.
 proc port_hold_target { pin } {
   set target $pin
   foreach end [find_timing_paths -to $pin -path_delay min -group_path_count 1] {
-    foreach step [lreverse [[$end path] pins]] {
+    foreach step [lrange [[$end path] pins] 1 end] {
       if { [get_property $step direction] ne "input" } { continue }
-      set inst [get_cells -quiet -of_objects $step]
-      if { [llength $inst] == 0 } { continue }
-      set inputs [get_pins -of_objects $inst -filter "direction == input"]
-      if { [llength $inputs] > 1 } {
-        set target $step
+      if { [catch { get_cells -quiet -of_objects $step } inst] || [llength $inst] == 0 } { break }
+      if { [llength [get_pins -of_objects $inst -filter "direction == input"]] > 1 } {
+        set output [get_pins -of_objects $inst -filter "direction == output"]
+        set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+        if { [llength $output] == 1 && [llength $loads] == 1 } {
+          set target $step
+        }
         break
       }
     }
