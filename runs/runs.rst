@@ -46,6 +46,11 @@ pin slew limit 320 ps       ``morph_top``     tree+repair         -2.8      --  
 pin slew limit 320 ps       ``morph_top``     global route        -1.3      --         +10.2      0              --   --
 pin slew limit 320 ps       ``morph_top``     detailed route      --        --         --         0              0    --
 Vt-swap ECO, sign-off       ``morph_top``     routed, sign-off    -107.5    -607.1     -61.4      0              0    300.6
+gates held, new grid        ``morph_stage``   tree+repair         -15.3     --         -32.4      --             --   --
+gates held, new grid        ``morph_stage``   global route (GR)   -280.0    -136,908   -97.2      0              --   --
+gates held, new grid        ``morph_stage``   detailed, pass 6    --        --         --         0              828  --
+new stage pins, grid        ``morph_top``     tree, routed        -24.8     --         +10.1      0              0    --
+port hold at last gate      ``morph_tophat``  physical ECO (GR)   -60.7     --         --         --             238  --
 ==========================  ================  ==================  ========  =========  =========  =============  ===  ===========
 
 Area is the flow's design area (cells and macros) after repair; for the first syntheses it is the
@@ -76,6 +81,9 @@ Records:
   clock leaf, both partitions rebuilt, the top's cluster glue
 * ``2026-12-26-stage-and-top-routed.rst``: the stage and the top routed to GDS, their sign-off
   runs, the stage's late clock gates, the top's pin slew limit and the physical ECO
+* ``2026-12-26-grid-and-clock-gates.rst``: the stage's register-file grid and the own IR
+  estimate, clock gates held through the tree, the top's deck misses, the stage's detailed route
+  stopped at pass 6, the top-hat partition's physical ECO
 
 Pictures of the placed levels: ``morph_stage_placed.png``, ``morph_tophat_placed.png``,
 ``morph_top_placed.png``; of the routed levels: ``morph_tophat_routed.png``,

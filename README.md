@@ -13,8 +13,12 @@ boundary for the whole engine.
 The design is not signed off. Every level is routed to GDS and has had a whole `signoff run` in
 both modes: the top-hat partition (24 checks pass; slack, clocks and electrical open), the stage
 (22 pass; routing, ir, slack, clocks and electrical open) and the top (23 pass; ir, drc, slack, clocks, electrical and levels open). The stage
-misses timing by hundreds of picoseconds once routed: clock gates sharing a leaf with long SRAM
-clock wires arrive 200 ps late, and long data nets were not repaired after global routing.
+missed timing by hundreds of picoseconds once routed: clock gates that the tree builder had moved
+into the bank channels, on leaves shared with long SRAM clock wires, arrived 200 ps late. A new
+build carries a fix for each diagnosed cause (`runs/2026-12-26-grid-and-clock-gates.rst`): at
+global route the stage now reads -280.0 ps of setup and -97.2 ps of hold against -722.4 and
+-310.2 ps, and the top is routed again with no violation on the new grid. That build's stage was
+still in detailed routing at the commit of this README, so no sign-off run covers it yet.
 
 ## Targets and results
 
@@ -24,7 +28,9 @@ and views and the top's tree, routing, ECO and finish with the flow of d4d076e, 
 run` with the configurations of 31806ae; the top-hat partition's from its build of the previous
 session (flow b352e59, `runs/2026-12-25-scan-by-leaf.rst`). Routed figures are sign-off's
 (`signoff run`, extracted parasitics) or the project's own checks (`make own-checks`, flat
-timing on each level's final netlist and SPEF); estimates are named as such.
+timing on each level's final netlist and SPEF); estimates are named as such. Global-route
+figures and the grid estimates of the new build come from `runs/2026-12-26-grid-and-clock-gates.rst`
+(stage and top built with the flow of cd2ecfa; the rail-stack limit of 7454cfb came after).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -70,28 +76,37 @@ Closed:
   (`make own-checks`: 11 pass, 12 fail, listed in the run record)
 
 Open (each sign-off miss stands in `signoff/pending` with its figure):
-- the stage's timing: -359.1 ps of setup and -141.8 ps of hold routed. Clock gates on a leaf that
-  also feeds three SRAM clock buffers placed at the SRAMs arrive 200 ps late at FF; with those
-  buffers at their driver the gate's delay fell from 288 to 34 ps at global route, but the nets
-  to the banks' write-data pins then read -1,020.6 ps on global-route parasitics. Long data nets
-  also need repair after global routing. The stage's clock and signal slew follow from the same
-  causes
+- the stage's timing: -359.1 ps of setup and -141.8 ps of hold routed. The tree builder moved ten
+  clock gates into the bank channels, and their leaves reached round the banks; the gates now keep
+  their places, gate clusters stay within 50 um, and each SRAM clock has a buffer at its pin and
+  one at its driver. The new build reads -280.0 ps and -97.2 ps at global route (flow's timer),
+  with the worst setup paths into chord 1's extrema bank write data; long data nets still need
+  repair on routed parasitics (`make eco-route-LEVEL`). The stage's clock and signal slew follow
+  from the same causes
 - the stage's 4 router violations at input bank 2's pin-edge corner; the mend stage has not yet
-  run on it
-- static IR drop in the stage (4.74%) and at the top (2.18%), not yet diagnosed
-- the top's `drc`: M6 wider than 640 nm (2,110 markers, which lie where the M5-to-M8 via
-  stacks meet the 1.6 um M8 straps), the H-tree's double
-  width on M6 and M7 (an even multiple of the minimum, which the deck forbids) and 2 markers
-  inside stage 3; and `levels`, which follows the partitions' open runs
+  run on it. The new build's detailed route was stopped at pass 6 (828 violations), twice as slow
+  as the routed run's; its rail stacks under the wider straps had six cuts on V2 where three
+  stood before, and are now limited to three. The stage builds again from its floorplan
+- static IR drop in the stage (4.74%) and at the top (2.18%): each stage register file draws
+  6.7 mW, and the first one's supply bars met one VDD strap. The new build has 0.216 um straps
+  with a second pair over each file and via stacks every 5.4 um (an own estimate, not sign-off,
+  read 8.0 mV at the files against 46.4 mV)
+- the top's `drc`: M6 wider than 640 nm (2,110 markers, where the M5-to-M8 via stacks met the
+  1.6 um M8 straps), the H-tree's double width on M6 and M7 (an even multiple of the minimum,
+  which the deck forbids) and 2 markers inside stage 3, at the stage's own router violations. The
+  new build has four-row stacks and trunks at three times the minimum width; a read of its routed
+  database found no grid M6 shape over 640 nm. And `levels`, which follows the partitions' runs
 - the top's setup (-107.5 ps) and hold (-61.4 ps, scan inputs into stage 3), its ring_clk
-  register clock slew (219.6 ps on 64 pins) and one pin of signal slew; its SLVT share (43.86%)
-  from the Vt ECO on a small cell count
+  register clock slew (219.6 ps on 64 pins: leaves stood up to 188 um from their registers, and
+  the flow now moves them) and one pin of signal slew, with `scan_out[0]` unbuffered (now
+  buffered); its SLVT share (43.86%) from the Vt ECO on a small cell count
 - insertion (894.3 ps) and skew (426.9 ps) over both levels, and the H-tree tap spread at SS
   (35.0 ps)
-- the top-hat partition's setup (-15.2 ps), hold (-38.5 ps at FF on 91 stream inputs, whose
-  setup leaves too little room for delay cells: a trial of the physical ECO mended 26 of 116 in
-  the flow's timer, and its reroute did not converge), clock slew
-  (108.7 ps on 1 pin) and signal slew (0.43 ns on 20 pins)
+- the top-hat partition's setup (-15.2 ps), hold (-38.5 ps at FF on 91 stream inputs) and signal
+  slew (0.43 ns on 20 pins), and clock slew (108.7 ps on 1 pin). The physical ECO now puts port
+  hold cells on the last gate before each endpoint, where the port's data meets the paths from
+  inside: it mended 38 of 116 port-fed endpoints in the flow's timer, but its reroute stood at
+  238 violations round the new cells and was still mending when this README was written
 - the top-hat partition's utilisation is 49.6% against 53%, and the area above it (47.4 um) misses
   the 10 um channel target
 - the engine is about twice the planned cell count even at the smallest accepted `CHORDS`
