@@ -795,9 +795,10 @@ for the return link. Flat timing at FF checks every link.
 Power grid
 ----------
 
-Partitions have M1 and M2 rails and M5 straps in VDD and VSS pairs, 0.216 um wide every 2.7 um
-in the stage and 0.12 um every 5.4 um in the top-hat partition, joined to the macros' M4 supply
-bars where they cross them, with power pins on M5. The top has M8 straps of 0.8 um every 5.4 um
+Partitions have M1 and M2 rails and M5 straps in VDD and VSS pairs every 5.4 um, 0.216 um wide
+in the stage, with a second pair between them over each register file, and 0.12 um wide in the
+top-hat partition. The straps join the macros' M4 supply bars where they cross them, and the
+rails through stacks of at most three cuts in a row. The straps are the power pins. The top has M8 straps of 0.8 um every 5.4 um
 and M9 straps of 1.6 um every 21.6 um, with via stacks down to every partition M5 strap that the
 M8 straps cross (arrays of at most four rows, so that the M6 and M7 pads of a stack stay within
 the deck's 640 nm), and M1 and M2 rails with M5 straps in the channels and margins for its own
