@@ -156,8 +156,13 @@ violations on M2 and 193 on M4 against 102 and 55. Rail stacks are now limited t
 (``add_pdn_connect -max_columns 3``), which gives ``VIA23_1_3`` and ``VIA34_1_3`` in a trial
 pdngen on the stage's floorplan; the own IR estimate with that grid read 8.0 mV at the register
 files and 2.6 mV at the worst cell, as without the limit. The stage's next build starts again
-from its floorplan with it. Whether the stacks or the placement cost the router its time is not
-yet known.
+from its floorplan with it (``FLOW_VARIANT = s6``, begun at 12:22): after the tree it read -2.5
+ps of setup and -42.8 ps of hold in the flow's timer, and the global router counted 1,557,626 M3
+tracks, against 1,398,175 with the six-cut stacks and 1,583,880 on the routed run's grid. Its
+global route was still running when this record was written, and congested: 6,559, 5,451,
+5,104 and 4,754 congested cells in the reports after rounds 10, 15, 20 and 25, where the build
+with six-cut stacks had 2,102, 5,710, 2,229 and 424, and 7 at the end. Whether the stacks or the
+placement cost the router its time is not yet known.
 
 Top-hat partition, physical ECO on the routed database
 ------------------------------------------------------
@@ -173,4 +178,7 @@ A first try with the cells at the first gate from the port mended 14 and took th
 repair legalised 348 new or resized cells and removed the wires of 1,140 nets. The router met
 DRT-1231 on ``u_original.queue_word[0][37]/SE`` again, removed that net's wires and started
 over, and then stood at 238 violations from pass 3 to its last (M2 shorts and end-of-line
-keep-outs about the new cells); the mend's first round took 5,563 nets to reroute for them.
+keep-outs about the new cells); the mend's first round took 5,563 nets to reroute for them,
+went from 7,731 to 859 violations, met DRT-1231 again and started over. It had not converged
+when this record was written, so the partition's routed database and sign-off figures are those
+of its previous build.

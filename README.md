@@ -106,7 +106,8 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   slew (0.43 ns on 20 pins), and clock slew (108.7 ps on 1 pin). The physical ECO now puts port
   hold cells on the last gate before each endpoint, where the port's data meets the paths from
   inside: it mended 38 of 116 port-fed endpoints in the flow's timer, but its reroute stood at
-  238 violations round the new cells and was still mending when this README was written
+  238 violations round the new cells, and its mend had not converged when this README was
+  written
 - the top-hat partition's utilisation is 49.6% against 53%, and the area above it (47.4 um) misses
   the 10 um channel target
 - the engine is about twice the planned cell count even at the smallest accepted `CHORDS`
