@@ -17,8 +17,9 @@ missed timing by hundreds of picoseconds once routed: clock gates that the tree 
 into the bank channels, on leaves shared with long SRAM clock wires, arrived 200 ps late. A new
 build carries a fix for each diagnosed cause (`runs/2026-12-26-grid-and-clock-gates.rst`): at
 global route the stage now reads -280.0 ps of setup and -97.2 ps of hold against -722.4 and
--310.2 ps, and the top is routed again with no violation on the new grid. That build's stage was
-still in detailed routing at the commit of this README, so no sign-off run covers it yet.
+-310.2 ps, and the top is routed again with no violation on the new grid. That build's stage route
+was stopped at pass 6, twice as slow as before, and the stage is being built again from its
+floorplan with smaller rail stacks, so no sign-off run covers the new build yet.
 
 ## Targets and results
 
