@@ -108,9 +108,11 @@ abstracts: $(addprefix abstract-,$(PARTITIONS))
 # scan and reset simulations.
 signoff:
 	$(MAKE) $(addprefix eco-,$(PARTITIONS))
+	$(MAKE) $(addprefix eco-route-,$(PARTITIONS))
 	$(MAKE) $(addprefix finish-,$(PARTITIONS))
 	$(MAKE) abstracts
 	$(MAKE) eco-morph_top
+	$(MAKE) eco-route-morph_top
 	$(MAKE) finish-morph_top
 	status=0; \
 	for level in $(LEVELS); do \

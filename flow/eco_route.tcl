@@ -111,6 +111,17 @@ foreach name [dict keys $before] {
     foreach net [lindex [dict get $before $name] 2] { dict set reroute $net 1 }
   }
 }
+# With ECO_REROUTE_ALL = 1 every signal and clock net is routed again on
+# its global-route guides. On the top-hat partition, 116 port hold cells
+# routed incrementally left 238 violations round the new cells after the
+# router's passes, and the mend's rounds then grew (692 violations, 9,480
+# nets in round 2), since the held wires of the neighbours leave the new
+# pins no room.
+if { [info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) == 1 } {
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } { dict set reroute [$net getName] 1 }
+  }
+}
 set destroyed 0
 foreach name [dict keys $reroute] {
   set net [$block findNet $name]

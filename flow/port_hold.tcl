@@ -87,7 +87,15 @@ proc port_hold_repair { hold_margin setup_margin cells } {
           utl::error FLW 982 "Trial cell $buffer is not in the design."
         }
         remove_buffers [get_cells $buffer]
-        if { $new_setup < $setup_margin || $new_hold <= $hold } { continue }
+        # A cell on the port's branch may leave the endpoint's setup, set by
+        # paths from inside, where it was: in the top-hat partition's ECO,
+        # u_slave.head_data[22] had 4.4 ps of setup from s_axis_tvalid
+        # through the enable logic, below the margin, and every cell on the
+        # s_axis_tdata branch was refused for it (-22.8 ps of hold left).
+        # A cell is kept if setup stays above the margin or loses under
+        # 0.5 ps.
+        if { $new_hold <= $hold } { continue }
+        if { $new_setup < $setup_margin && $new_setup < $setup - 0.5 } { continue }
         # Meeting hold counts first, then the setup left, then the hold gained
         if { $new_hold >= $hold_margin } {
           set key [list 1 $new_setup]

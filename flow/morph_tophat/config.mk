@@ -26,3 +26,8 @@ export PLACE_DENSITY ?= 0.62
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_prepare.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# PHYSICAL ECO
+# Every net is routed again after the ECO's edits (flow/eco_route.tcl): the
+# incremental route round the port hold cells did not converge here.
+export ECO_REROUTE_ALL = 1
