@@ -58,9 +58,12 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells */HB*]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
+# The hold cells are freed for hold repair only: freed before
+# repair_design, they served as its slew buffers, and the top-hat
+# partition's dn_valid lost 275 ps in two HB1xp67 cells (setup -98.2 ps).
+unset_dont_use [get_lib_cells */HB*]
 # Port-fed endpoints first, since repair_timing leaves those whose delay
 # cells would take more setup than their path has (flow/port_hold.tcl)
 source $::env(FLOW_DIR)/port_hold.tcl
