@@ -39,6 +39,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_prepare.tcl
 # Repair on global-route parasitics took a minute per 1,000 nets here, so the
 # routed database is repaired by ECO instead.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Slew and capacitance repair alone, after global routing (flow/grt_repair.tcl)
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 # The kit has no antenna diode, and the flow's antenna repair after a global
 # route with overflows drops the routes that the rest of the step reads.
 export SKIP_ANTENNA_REPAIR = 1
