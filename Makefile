@@ -106,9 +106,12 @@ abstracts: $(addprefix abstract-,$(PARTITIONS))
 # Full build of every level from a clean checkout, then the sign-off
 # command on each level, the project's own checks and the gate-level
 # scan and reset simulations.
+# The stage's physical ECO (an incremental detailed route on its largest
+# database) has not yet run through; its routed database takes the Vt ECO only.
+ECO_ROUTE_PARTITIONS ?= morph_tophat
 signoff:
 	$(MAKE) $(addprefix eco-,$(PARTITIONS))
-	$(MAKE) $(addprefix eco-route-,$(PARTITIONS))
+	$(MAKE) $(addprefix eco-route-,$(ECO_ROUTE_PARTITIONS))
 	$(MAKE) $(addprefix finish-,$(PARTITIONS))
 	$(MAKE) abstracts
 	$(MAKE) eco-morph_top

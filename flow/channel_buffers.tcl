@@ -51,4 +51,10 @@ foreach net [$block getNets] {
   }
 }
 
-utl::info FLW 930 "Inserted [llength $buffers] channel buffers, first [get_full_name [lindex $buffers 0]]."
+# A partition without such nets gets none (the stage: its banks' loads each
+# lie in one channel)
+if { [llength $buffers] == 0 } {
+  utl::info FLW 931 "No net loads banks in more than one pin channel."
+} else {
+  utl::info FLW 930 "Inserted [llength $buffers] channel buffers, first [get_full_name [lindex $buffers 0]]."
+}
