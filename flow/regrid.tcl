@@ -6,9 +6,9 @@
 # the stage placed with the grid of six-cut rail stacks, whose global route
 # had no overflow, took the grid of three-cut stacks after global route,
 # since the rebuild from its floorplan with that grid overflowed over the
-# input banks (runs/2026-12-26-regrid-and-route.rst). Fewer cuts only free
-# tracks, so the global-route guides stay valid. It reads and writes
-# REGRID_STAGE.odb (5_1_grt by default).
+# input banks (runs/2026-12-26-regrid-and-route.rst). The guides stay as
+# they were, made round the old stacks. It reads and writes REGRID_STAGE.odb
+# (5_1_grt by default).
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage [expr { [info exists ::env(REGRID_STAGE)] ? $::env(REGRID_STAGE) : "5_1_grt" }]
 load_design $stage.odb $stage.sdc

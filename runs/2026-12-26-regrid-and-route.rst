@@ -110,9 +110,11 @@ Grid rebuilt on the placed database
 ``flow/regrid.tcl`` removes the grid (``pdngen -ripup``) and builds it again with the current
 grid script. On the six-cut build's tree database (``s8``) global route then overflowed as the
 three-cut build had (4,570 entries after the 25th extra iteration against 424 for the six-cut
-build, 2,070 after the 20th of a second round), and it was stopped. On the six-cut build's global-route database (``s9``) the grid was rebuilt after global
-route: grid shapes went from 103,216 to 80,805, and the guides of 68,305 nets stayed in the
-database. Fewer cuts only free tracks, so the guides stay valid.
+build, 2,070 after the 20th of a second round), and it was stopped. On the six-cut build's
+global-route database (``s9``) the grid was rebuilt after global route: grid shapes went from
+103,216 to 80,805, and the guides of 68,305 nets stayed in the database. The new stacks give back
+M3 and take a little M4 (43,786 more and 1,574 fewer tracks in the router's count), so the guides,
+made round the old stacks, are not exact for the new ones; detailed routing works from them.
 
 ``flow/grt_repair.tcl`` (now the stage's ``POST_GLOBAL_ROUTE_TCL``, here run as its own step by
 ``flow/grt_repair_run.tcl``) ran ``repair_design`` alone on global-route parasitics::

@@ -8,50 +8,60 @@ sign-off's (``signoff run``, extracted parasitics). Overflow is the global-route
 stage named, DRC the detailed router's count, or sign-off's where the row says so. Global-route
 rows marked (GR) are timed on global-route parasitics, the others on placement parasitics.
 
-==========================  ================  ==================  ========  =========  =========  =============  ===  ===========
-run                         level             stage               WNS (ps)  TNS (ps)   hold (ps)  overflow       DRC  area (um2)
-==========================  ================  ==================  ========  =========  =========  =============  ===  ===========
-first synthesis, 4 chords   ``morph_stage``   place+repair        +4.5      0          --         --             --   11,629
-place, no channel blockage  ``morph_stage``   place               --        --         --         42,090         --   --
-place, 30% channel density  ``morph_stage``   place               --        --         --         30,018         --   --
-place, 10% channel density  ``morph_stage``   place+repair        +0.9      0          --         9,200          --   25,411
-first synthesis             ``morph_tophat``  place+repair        +73.4     0          --         --             --   about 1,180
-place, 30% channel density  ``morph_tophat``  place               --        --         --         43,155         --   --
-place, 10% channel density  ``morph_tophat``  place+repair        +12.3     0          --         17,267         --   12,950
-placed trial                ``morph_top``     place+repair        -1,072.6  -7,826.7   --         --             --   219,248
-stock tree trial            ``morph_stage``   tree, global route  -443.3    -14,036.7  -596.0     not converged  --   --
-project tree hooks          ``morph_stage``   tree+repair         -2.6      -9.1       -42.2      --             --   27,049
-project tree hooks          ``morph_tophat``  tree+repair         +3.8      0          -50.6      --             --   12,968
-SLVT tree buffers           ``morph_stage``   tree+repair         -0.3      -0.3       -20.6      --             --   --
-first outline               ``morph_tophat``  place, new RTL      --        --         --         3,852          --   --
-220x120.7, empty channels   ``morph_tophat``  place               --        --         --         0              --   --
-220 x 120.7, routed         ``morph_tophat``  tree, route         -0.3      --         -45.4      0 (20%)        0    --
-Vt-swap ECO, sign-off       ``morph_tophat``  routed, sign-off    -103.5    -106.1     -87.1      0              0    13,067
-after the tree              ``morph_stage``   global route        --        --         --         91 (20%)       --   --
-tree views of both          ``morph_top``     global, detailed    -126.9    -1,896.8   +10.5      0              0    --
-scan by leaf, rebuilt       ``morph_stage``   tree+repair         -0.7      --         -37.6      --             --   --
-scan by leaf, rebuilt       ``morph_stage``   global route        --        --         --         50 (20%)       --   --
-scan by leaf, rebuilt       ``morph_tophat``  tree+repair         -0.6      --         -23.2      0 (20%)        0    --
-scan by leaf, sign-off      ``morph_tophat``  routed, sign-off    -15.2     -61.9      -38.5      0              0    --
-stage tree views, glue      ``morph_top``     global route        -87.7     --         +10.3      --             --   --
-stage tree views, glue      ``morph_top``     detailed route      --        --         --         0              0    --
-scan by leaf, rebuilt       ``morph_stage``   detailed route      --        --         --         50 (20%)       3    --
-stage views of the tree     ``morph_top``     global, detailed    -90.0     -382.7     +10.8      0              0    --
-15 passes, 12 threads       ``morph_stage``   detailed route      --        --         --         50 (20%)       4    --
-Vt-swap ECO, sign-off       ``morph_stage``   routed, sign-off    -359.1    -23,210    -141.8     50 (20%)       4    11,744
-clock nets on M4 and up     ``morph_stage``   global route (GR)   -722.4    --         -310.2     --             --   --
-SRAM buffers at driver      ``morph_stage``   global route (GR)   -1,020.6  -131,232   -353.5     --             --   --
-stage GR views              ``morph_top``     tree+repair         -170.0    --         --         --             --   --
-pin slew limit 320 ps       ``morph_top``     tree+repair         -2.8      --         --         --             --   --
-pin slew limit 320 ps       ``morph_top``     global route        -1.3      --         +10.2      0              --   --
-pin slew limit 320 ps       ``morph_top``     detailed route      --        --         --         0              0    --
-Vt-swap ECO, sign-off       ``morph_top``     routed, sign-off    -107.5    -607.1     -61.4      0              0    300.6
-gates held, new grid        ``morph_stage``   tree+repair         -15.3     --         -32.4      --             --   --
-gates held, new grid        ``morph_stage``   global route (GR)   -280.0    -136,908   -97.2      0              --   --
-gates held, new grid        ``morph_stage``   detailed, pass 6    --        --         --         0              828  --
-new stage pins, grid        ``morph_top``     tree, routed        -24.8     --         +10.1      0              0    --
-port hold at last gate      ``morph_tophat``  physical ECO (GR)   -60.7     --         --         --             238  --
-==========================  ================  ==================  ========  =========  =========  =============  ===  ===========
+==========================  ================  ==================  ========  =========  =========  =============  ======  ===========
+run                         level             stage               WNS (ps)  TNS (ps)   hold (ps)  overflow       DRC     area (um2)
+==========================  ================  ==================  ========  =========  =========  =============  ======  ===========
+first synthesis, 4 chords   ``morph_stage``   place+repair        +4.5      0          --         --             --      11,629
+place, no channel blockage  ``morph_stage``   place               --        --         --         42,090         --      --
+place, 30% channel density  ``morph_stage``   place               --        --         --         30,018         --      --
+place, 10% channel density  ``morph_stage``   place+repair        +0.9      0          --         9,200          --      25,411
+first synthesis             ``morph_tophat``  place+repair        +73.4     0          --         --             --      about 1,180
+place, 30% channel density  ``morph_tophat``  place               --        --         --         43,155         --      --
+place, 10% channel density  ``morph_tophat``  place+repair        +12.3     0          --         17,267         --      12,950
+placed trial                ``morph_top``     place+repair        -1,072.6  -7,826.7   --         --             --      219,248
+stock tree trial            ``morph_stage``   tree, global route  -443.3    -14,036.7  -596.0     not converged  --      --
+project tree hooks          ``morph_stage``   tree+repair         -2.6      -9.1       -42.2      --             --      27,049
+project tree hooks          ``morph_tophat``  tree+repair         +3.8      0          -50.6      --             --      12,968
+SLVT tree buffers           ``morph_stage``   tree+repair         -0.3      -0.3       -20.6      --             --      --
+first outline               ``morph_tophat``  place, new RTL      --        --         --         3,852          --      --
+220x120.7, empty channels   ``morph_tophat``  place               --        --         --         0              --      --
+220 x 120.7, routed         ``morph_tophat``  tree, route         -0.3      --         -45.4      0 (20%)        0       --
+Vt-swap ECO, sign-off       ``morph_tophat``  routed, sign-off    -103.5    -106.1     -87.1      0              0       13,067
+after the tree              ``morph_stage``   global route        --        --         --         91 (20%)       --      --
+tree views of both          ``morph_top``     global, detailed    -126.9    -1,896.8   +10.5      0              0       --
+scan by leaf, rebuilt       ``morph_stage``   tree+repair         -0.7      --         -37.6      --             --      --
+scan by leaf, rebuilt       ``morph_stage``   global route        --        --         --         50 (20%)       --      --
+scan by leaf, rebuilt       ``morph_tophat``  tree+repair         -0.6      --         -23.2      0 (20%)        0       --
+scan by leaf, sign-off      ``morph_tophat``  routed, sign-off    -15.2     -61.9      -38.5      0              0       --
+stage tree views, glue      ``morph_top``     global route        -87.7     --         +10.3      --             --      --
+stage tree views, glue      ``morph_top``     detailed route      --        --         --         0              0       --
+scan by leaf, rebuilt       ``morph_stage``   detailed route      --        --         --         50 (20%)       3       --
+stage views of the tree     ``morph_top``     global, detailed    -90.0     -382.7     +10.8      0              0       --
+15 passes, 12 threads       ``morph_stage``   detailed route      --        --         --         50 (20%)       4       --
+Vt-swap ECO, sign-off       ``morph_stage``   routed, sign-off    -359.1    -23,210    -141.8     50 (20%)       4       11,744
+clock nets on M4 and up     ``morph_stage``   global route (GR)   -722.4    --         -310.2     --             --      --
+SRAM buffers at driver      ``morph_stage``   global route (GR)   -1,020.6  -131,232   -353.5     --             --      --
+stage GR views              ``morph_top``     tree+repair         -170.0    --         --         --             --      --
+pin slew limit 320 ps       ``morph_top``     tree+repair         -2.8      --         --         --             --      --
+pin slew limit 320 ps       ``morph_top``     global route        -1.3      --         +10.2      0              --      --
+pin slew limit 320 ps       ``morph_top``     detailed route      --        --         --         0              0       --
+Vt-swap ECO, sign-off       ``morph_top``     routed, sign-off    -107.5    -607.1     -61.4      0              0       300.6
+gates held, new grid        ``morph_stage``   tree+repair         -15.3     --         -32.4      --             --      --
+gates held, new grid        ``morph_stage``   global route (GR)   -280.0    -136,908   -97.2      0              --      --
+gates held, new grid        ``morph_stage``   detailed, pass 6    --        --         --         0              828     --
+new stage pins, grid        ``morph_top``     tree, routed        -24.8     --         +10.1      0              0       --
+port hold at last gate      ``morph_tophat``  physical ECO (GR)   -60.7     --         --         --             238     --
+three-cut stacks rebuilt    ``morph_stage``   global route (GR)   -1,028.1  -99,059    -291.3     0 (77 min)     --      --
+six-cut tree, grid rebuilt  ``morph_stage``   global route        --        --         --         2,070 (stop)   --      --
+grid rebuilt after GR       ``morph_stage``   GR repair (GR)      -163.5    -61,882    -82.6      0              --      --
+grid rebuilt after GR       ``morph_stage``   detailed, pass 2    --        --         --         0              12,330  --
+current flow, rebuilt       ``morph_tophat``  global route (GR)   -80.7     -810       -34.2      0              --      --
+tree buffers 35 um apart    ``morph_tophat``  global route (GR)   -81.9     -707       -43.2      0              --      --
+current flow, rebuilt       ``morph_tophat``  detailed route      --        --         --         0              0       --
+ECO, full reroute           ``morph_tophat``  routed, sign-off    -98.2     -180.0     +8.4       0              0       --
+hold cells after setup      ``morph_tophat``  routed, sign-off    -9.5      -51.4      +7.2       0              0       --
+regrid stage GR views       ``morph_top``     detailed route      --        --         --         0              0       --
+==========================  ================  ==================  ========  =========  =========  =============  ======  ===========
 
 Area is the flow's design area (cells and macros) after repair; for the first syntheses it is the
 standard-cell area alone. Hold is not judged before the clock tree. The
@@ -84,6 +94,9 @@ Records:
 * ``2026-12-26-grid-and-clock-gates.rst``: the stage's register-file grid and the own IR
   estimate, clock gates held through the tree, the top's deck misses, the stage's detailed route
   stopped at pass 6, the top-hat partition's physical ECO
+* ``2026-12-26-regrid-and-route.rst``: the top-hat partition rebuilt with port hold on the port's
+  branch and a full reroute in its ECO, signed off again; the stage's global route with three-cut
+  stacks, its grid rebuilt after global route, slew repair there, and its detailed route
 
 Pictures of the placed levels: ``morph_stage_placed.png``, ``morph_tophat_placed.png``,
 ``morph_top_placed.png``; of the routed levels: ``morph_tophat_routed.png``,

@@ -11,43 +11,46 @@ boundary for the whole engine.
 ![routed top-hat partition](runs/morph_tophat_routed.png)
 
 The design is not signed off. Every level is routed to GDS and has had a whole `signoff run` in
-both modes: the top-hat partition (24 checks pass; slack, clocks and electrical open), the stage
-(22 pass; routing, ir, slack, clocks and electrical open) and the top (23 pass; ir, drc, slack, clocks, electrical and levels open). The stage
-missed timing by hundreds of picoseconds once routed: clock gates that the tree builder had moved
-into the bank channels, on leaves shared with long SRAM clock wires, arrived 200 ps late. A new
-build carries a fix for each diagnosed cause (`runs/2026-12-26-grid-and-clock-gates.rst`): at
-global route the stage now reads -280.0 ps of setup and -97.2 ps of hold against -722.4 and
--310.2 ps, and the top is routed again with no violation on the new grid. That build's stage route
-was stopped at pass 6, twice as slow as before, and the stage is being built again from its
-floorplan with smaller rail stacks, so no sign-off run covers the new build yet.
+both modes. The top-hat partition, rebuilt this session with the current flow, meets hold at
+every corner and passes 24 checks; its setup (-9.5 ps on 13 stream inputs), one register clock
+pin's slew and three signal pins' slew stay open (`runs/2026-12-26-regrid-and-route.rst`). The
+stage (22 pass; routing, ir, slack, clocks and electrical open) and the top (23 pass; ir, drc,
+slack, clocks, electrical and levels open) still stand at their runs of
+`runs/2026-12-26-stage-and-top-routed.rst`. The stage's new build, with the register-file grid,
+the clock-gate fixes and slew repair after global route, is in detailed routing: its rebuild
+from the floorplan with three-cut rail stacks overflowed over the input banks in global route,
+so its grid was rebuilt on the global-route database of the six-cut build instead, which reads
+-163.5 ps of setup at global route. No sign-off run covers that build yet.
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/2026-12-26-stage-and-top-routed.rst`: the stage
+Figures come from the runs recorded in `runs/2026-12-26-stage-and-top-routed.rst` (the stage
 routed with the flow of commit 90ec5ea and `DETAILED_ROUTE_END_ITERATION = 15`, its ECO, finish
-and views and the top's tree, routing, ECO and finish with the flow of d4d076e, and `signoff
-run` with the configurations of 31806ae; the top-hat partition's from its build of the previous
-session (flow b352e59, `runs/2026-12-25-scan-by-leaf.rst`). Routed figures are sign-off's
-(`signoff run`, extracted parasitics) or the project's own checks (`make own-checks`, flat
-timing on each level's final netlist and SPEF); estimates are named as such. Global-route
-figures and the grid estimates of the new build come from `runs/2026-12-26-grid-and-clock-gates.rst`
-(stage and top built with the flow of cd2ecfa; the rail-stack limit of 7454cfb came after).
+and views and the top's tree, routing, ECO and finish with the flow of d4d076e, and `signoff run`
+with the configurations of 31806ae) and, for the top-hat partition, in
+`runs/2026-12-26-regrid-and-route.rst` (built from its floorplan with the flow of ad92d28, and
+`signoff run` with the configurations of b6e2fb1). Routed figures are sign-off's (`signoff run`,
+extracted parasitics) or the project's own checks (`make own-checks`, flat timing on each level's
+final netlist and SPEF); the own checks' figures come from the levels of
+`runs/2026-12-26-stage-and-top-routed.rst`, with the top-hat partition's earlier build, and have
+not been run on its new one. Estimates are named as such. The figures in this README come from
+commit b6e2fb1 and the runs it records.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C | 1.125 GHz (888 ps) | top-hat -15.2 ps (7 endpoints); stage -359.1 ps (214 endpoints); top -107.5 ps (19 endpoints, stage 3 into the register cluster); flat over both levels -359.1 ps | `runs/2026-12-26-stage-and-top-routed.rst` |
-| hold | met at every corner | top-hat -38.5 ps at FF (91 stream inputs); stage -141.8 ps (936 endpoints); top -61.4 ps (13, scan inputs into stage 3); flat -141.3 ps at FF | `runs/2026-12-26-stage-and-top-routed.rst` |
+| main clock at SS, 0.63 V, 100 C | 1.125 GHz (888 ps) | top-hat -9.5 ps (13 endpoints, stream inputs); stage -359.1 ps (214 endpoints); top -107.5 ps (19 endpoints, stage 3 into the register cluster); flat over both levels -359.1 ps (earlier top-hat build) | top-hat `runs/2026-12-26-regrid-and-route.rst`; others `runs/2026-12-26-stage-and-top-routed.rst` |
+| hold | met at every corner | top-hat met (+7.2 ps at FF); stage -141.8 ps (936 endpoints); top -61.4 ps (13, scan inputs into stage 3); flat -141.3 ps at FF (earlier top-hat build) | top-hat `runs/2026-12-26-regrid-and-route.rst`; others `runs/2026-12-26-stage-and-top-routed.rst` |
 | throughput | 4 pixels a cycle, 64 cycles a row | 64.00 cycles a row | sign-off `bench` at every level |
 | ring clock, modes | 250 MHz asynchronous; func and shift (200 MHz) | constrained in both modes at every level; sign-off's `sdc`, `constrained` and `crossings` pass at every level | `runs/2026-12-26-stage-and-top-routed.rst` |
 | stream and ring port budgets | 400 ps; 1.6 ns | in the SDCs; sign-off's port skew passes at every level | `runs/2026-12-26-stage-and-top-routed.rst` |
 | H-tree tap spread | 30 ps | 35.0 ps at SS, 27.4 ps at FF (own check, routed) | `runs/2026-12-26-stage-and-top-routed.rst` |
 | insertion, skew | 595 ps; 100 ps over both levels | insertion 894.3 ps at SS, 693.4 ps at FF; skew 426.9 ps at SS, 370.1 ps at FF (own checks, routed) | `runs/2026-12-26-stage-and-top-routed.rst` |
-| hold buffers | under 10% of cell area | top-hat 1.50%, stage 1.39%, top 4.49% | `make own-checks` |
-| SLVT cells | at most 28% a level | top-hat 11.63%, stage 13.36%, top 43.86% (miss) | `make own-checks` |
-| utilisation | 53% in both partitions | stage 55.3%; top-hat 49.6% (widened for routing) | `make own-checks` |
+| hold buffers | under 10% of cell area | top-hat 1.50% (earlier build), stage 1.39%, top 4.49% | `make own-checks`, `runs/2026-12-26-stage-and-top-routed.rst` |
+| SLVT cells | at most 28% a level | top-hat 11.63% (earlier build), stage 13.36%, top 43.86% (miss) | `make own-checks`, `runs/2026-12-26-stage-and-top-routed.rst` |
+| utilisation | 53% in both partitions | stage 55.3%; top-hat 49.6% (earlier build; widened for routing) | `make own-checks`, `runs/2026-12-26-stage-and-top-routed.rst` |
 | top channels | at most 10 um | 9.984 um between partitions; 47.4 um free above the top-hat | `doc/spec.rst` |
-| routing layers | partitions M1-M5, top to M7, M8/M9 power | top-hat and top routed clean (sign-off `routing` and `lvs` pass at both; `drc` passes in the partitions and fails at the top); stage 4 router violations at one bank corner | `runs/2026-12-26-stage-and-top-routed.rst` |
-| static IR drop | 3% per rail (1% partitions, 2% top) | top-hat passes; stage 4.74% VDD, 3.82% VSS; top 2.18% VDD | `runs/2026-12-26-stage-and-top-routed.rst` |
+| routing layers | partitions M1-M5, top to M7, M8/M9 power | top-hat and top routed clean (sign-off `routing` and `lvs` pass at both; `drc` passes in the partitions and fails at the top); stage 4 router violations at one bank corner | top-hat `runs/2026-12-26-regrid-and-route.rst`; others `runs/2026-12-26-stage-and-top-routed.rst` |
+| static IR drop | 3% per rail (1% partitions, 2% top) | top-hat passes; stage 4.74% VDD, 3.82% VSS; top 2.18% VDD | top-hat `runs/2026-12-26-regrid-and-route.rst`; others `runs/2026-12-26-stage-and-top-routed.rst` |
 | size | about 124,000 cells, 72 SRAMs | 260,600 cells at first synthesis, 60 SRAMs (`CHORDS = 3`) | `runs/2026-12-25-first-synthesis.rst` |
 
 ## What is closed and open
@@ -72,6 +75,8 @@ Closed:
   `gatesim`, `lvs`, `equiv`, `mutants` and `bench` passing at every level and `drc` in both
   partitions; on the final netlists every scan chain flushes and no control output is unknown
   after reset (`make scan-shift reset-xprop`)
+- the top-hat partition's hold at every corner (+7.2 ps at FF in sign-off): port hold cells go on
+  the port's own branch and are kept when they leave the endpoint's setup where it was
 - the project's own sign-off scripts (`checks/`, `checks/sim/`), each seen failing on a spoilt
   input, run by `make signoff` after the sign-off command, and run here on the routed levels
   (`make own-checks`: 11 pass, 12 fail, listed in the run record)
@@ -80,14 +85,19 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
 - the stage's timing: -359.1 ps of setup and -141.8 ps of hold routed. The tree builder moved ten
   clock gates into the bank channels, and their leaves reached round the banks; the gates now keep
   their places, gate clusters stay within 50 um, and each SRAM clock has a buffer at its pin and
-  one at its driver. The new build reads -280.0 ps and -97.2 ps at global route (flow's timer),
-  with the worst setup paths into chord 1's extrema bank write data; long data nets still need
-  repair on routed parasitics (`make eco-route-LEVEL`). The stage's clock and signal slew follow
-  from the same causes
-- the stage's 4 router violations at input bank 2's pin-edge corner; the mend stage has not yet
-  run on it. The new build's detailed route was stopped at pass 6 (828 violations), twice as slow
-  as the routed run's; its rail stacks under the wider straps had six cuts on V2 where three
-  stood before, and are now limited to three. The stage builds again from its floorplan
+  one at its driver. The new build reads -163.5 ps of setup and -82.6 ps of hold at global route
+  (flow's timer) after slew repair there (`flow/grt_repair.tcl`: 1,267 buffers for 612 slew
+  misses). Its worst setup path still ends at an SRAM whose clock leads the gated register that
+  drives it by 230 ps, where the flow places SRAM clocks 50 ps ahead of the mean register; the
+  stage's physical ECO on routed parasitics has not yet run
+- the stage's routing: the routed run left 4 router violations at input bank 2's pin-edge corner.
+  The new build's detailed route started at 14:50 on 12 threads and was at its fourth pass when
+  this README was written (57,341, 14,332 and 12,330 violations after passes 0 to 2, against
+  47,435, 8,167 and 6,033 on the routed run's grid). With the three-cut rail stacks that were to ease it,
+  the global router counts 43,786 more M3 tracks and 1,574 fewer M4 tracks, and the stage's
+  rebuild from its floorplan with them overflowed in global route over input banks 1 and 2 (77 minutes, then
+  -1,028 ps of setup); the routing database was made by rebuilding the grid after the six-cut
+  build's global route (`flow/regrid.tcl`), which `make` alone does not reproduce
 - static IR drop in the stage (4.74%) and at the top (2.18%): each stage register file draws
   6.7 mW, and the first one's supply bars met one VDD strap. The new build has 0.216 um straps
   with a second pair over each file and via stacks every 5.4 um (an own estimate, not sign-off,
@@ -103,12 +113,11 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   buffered); its SLVT share (43.86%) from the Vt ECO on a small cell count
 - insertion (894.3 ps) and skew (426.9 ps) over both levels, and the H-tree tap spread at SS
   (35.0 ps)
-- the top-hat partition's setup (-15.2 ps), hold (-38.5 ps at FF on 91 stream inputs) and signal
-  slew (0.43 ns on 20 pins), and clock slew (108.7 ps on 1 pin). The physical ECO now puts port
-  hold cells on the last gate before each endpoint, where the port's data meets the paths from
-  inside: it mended 38 of 116 port-fed endpoints in the flow's timer, but its reroute stood at
-  238 violations round the new cells, and its mend had not converged when this README was
-  written
+- the top-hat partition's setup (-9.5 ps on 13 stream inputs, whose branch carries the hold cells
+  that FF needs, since those registers' leaves and the ports' reference register scale apart
+  between SS and FF), the clock slew of one register in a bank pin channel (128.6 ps, 40 um from
+  its leaf) and signal slew on 3 pins (0.46 ns, repair buffers on nets between pin channels that
+  the ECO's full reroute made longer)
 - the top-hat partition's utilisation is 49.6% against 53%, and the area above it (47.4 um) misses
   the 10 um channel target
 - the engine is about twice the planned cell count even at the smallest accepted `CHORDS`
