@@ -64,6 +64,15 @@ slew, SS                            42 pins, up to 0.50 ns         3 pins, up to
 checks passing                      24                             24
 ==================================  =============================  =============================
 
+The project's per-level checks on the new database (``make -f checks/checks.mk
+own-cell-mix-morph_tophat own-floorplan-morph_tophat``)::
+
+    PASS hold_buffers_morph_tophat 1.87% (349 cells, 34.8 of 1862.9 um2)
+    PASS slvt_morph_tophat 11.78% (1535 of 13028)
+    PASS floorplan_morph_tophat 49.7%
+
+The flat timing and clock-tree checks take every level and were not run on this build.
+
 What is left:
 
 * setup -9.5 ps on ``s_axis_tdata`` into ``u_slave.spare_data``: the branch carries three hold

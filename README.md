@@ -31,9 +31,9 @@ with the configurations of 31806ae) and, for the top-hat partition, in
 `runs/2026-12-26-regrid-and-route.rst` (built from its floorplan with the flow of ad92d28, and
 `signoff run` with the configurations of b6e2fb1). Routed figures are sign-off's (`signoff run`,
 extracted parasitics) or the project's own checks (`make own-checks`, flat timing on each level's
-final netlist and SPEF); the own checks' figures come from the levels of
-`runs/2026-12-26-stage-and-top-routed.rst`, with the top-hat partition's earlier build, and have
-not been run on its new one. Estimates are named as such. The figures in this README come from
+final netlist and SPEF); the flat timing and clock-tree figures of the own checks come from the
+levels of `runs/2026-12-26-stage-and-top-routed.rst`, with the top-hat partition's earlier build,
+and the top-hat partition's cell-mix and floorplan checks from its new build. Estimates are named as such. The figures in this README come from
 commit b6e2fb1 and the runs it records.
 
 | target | specification | measured | run |
@@ -45,9 +45,9 @@ commit b6e2fb1 and the runs it records.
 | stream and ring port budgets | 400 ps; 1.6 ns | in the SDCs; sign-off's port skew passes at every level | `runs/2026-12-26-stage-and-top-routed.rst` |
 | H-tree tap spread | 30 ps | 35.0 ps at SS, 27.4 ps at FF (own check, routed) | `runs/2026-12-26-stage-and-top-routed.rst` |
 | insertion, skew | 595 ps; 100 ps over both levels | insertion 894.3 ps at SS, 693.4 ps at FF; skew 426.9 ps at SS, 370.1 ps at FF (own checks, routed) | `runs/2026-12-26-stage-and-top-routed.rst` |
-| hold buffers | under 10% of cell area | top-hat 1.50% (earlier build), stage 1.39%, top 4.49% | `make own-checks`, `runs/2026-12-26-stage-and-top-routed.rst` |
-| SLVT cells | at most 28% a level | top-hat 11.63% (earlier build), stage 13.36%, top 43.86% (miss) | `make own-checks`, `runs/2026-12-26-stage-and-top-routed.rst` |
-| utilisation | 53% in both partitions | stage 55.3%; top-hat 49.6% (earlier build; widened for routing) | `make own-checks`, `runs/2026-12-26-stage-and-top-routed.rst` |
+| hold buffers | under 10% of cell area | top-hat 1.87%, stage 1.39%, top 4.49% | `make own-checks`: top-hat `runs/2026-12-26-regrid-and-route.rst`, others `runs/2026-12-26-stage-and-top-routed.rst` |
+| SLVT cells | at most 28% a level | top-hat 11.78%, stage 13.36%, top 43.86% (miss) | `make own-checks`: top-hat `runs/2026-12-26-regrid-and-route.rst`, others `runs/2026-12-26-stage-and-top-routed.rst` |
+| utilisation | 53% in both partitions | stage 55.3%; top-hat 49.7% (widened for routing) | `make own-checks`: top-hat `runs/2026-12-26-regrid-and-route.rst`, others `runs/2026-12-26-stage-and-top-routed.rst` |
 | top channels | at most 10 um | 9.984 um between partitions; 47.4 um free above the top-hat | `doc/spec.rst` |
 | routing layers | partitions M1-M5, top to M7, M8/M9 power | top-hat and top routed clean (sign-off `routing` and `lvs` pass at both; `drc` passes in the partitions and fails at the top); stage 4 router violations at one bank corner | top-hat `runs/2026-12-26-regrid-and-route.rst`; others `runs/2026-12-26-stage-and-top-routed.rst` |
 | static IR drop | 3% per rail (1% partitions, 2% top) | top-hat passes; stage 4.74% VDD, 3.82% VSS; top 2.18% VDD | top-hat `runs/2026-12-26-regrid-and-route.rst`; others `runs/2026-12-26-stage-and-top-routed.rst` |
@@ -118,7 +118,7 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   between SS and FF), the clock slew of one register in a bank pin channel (128.6 ps, 40 um from
   its leaf) and signal slew on 3 pins (0.46 ns, repair buffers on nets between pin channels that
   the ECO's full reroute made longer)
-- the top-hat partition's utilisation is 49.6% against 53%, and the area above it (47.4 um) misses
+- the top-hat partition's utilisation is 49.7% against 53%, and the area above it (47.4 um) misses
   the 10 um channel target
 - the engine is about twice the planned cell count even at the smallest accepted `CHORDS`
 - mutant survivors, listed in the run records
