@@ -105,6 +105,15 @@ entries after the 25th extra iteration, on 984 nets. Two of them::
 
 4,928 cells stand above y = 75 um, in the pin channels. A net between channels 1 and 2 must go
 down to the logic strip and back; the router weighs that against the overflow over the banks.
+A count on the global-route database of ``s9`` (an odb script over each signal net's pins: pins
+above y = 75 um in two of the five channels) found 213 such nets, 112 of them driven by a bank's
+``rd_out``, 99 by buffers and inverters, one by a register and one by an AO221. Of the read-data
+nets, 143 loads stand in a channel other than their bank's: 110 AO221 inputs, 31 inverters and 2
+register D pins. The gates that select among the input banks' read data for the chords' buffer
+registers take inputs from banks that face two channels (banks 0 and 1 face channel 1, banks 2 and 3
+channel 2), so wherever such a gate stands in a channel, one of its inputs crosses the banks.
+Keeping those gates in the logic strip below the banks, where every input reaches it from below, is
+the fix that this points to; it was not tried.
 Channel buffers (``CHANNEL_BUFFERS = 1``) were tried and found nothing to split: no net of the
 stage loads banks in two channels at global placement. ``flow/channel_buffers.tcl`` then stopped
 on its empty list; it now reports that instead.
