@@ -156,3 +156,29 @@ The database built this way does not come from ``make`` alone: the stage was pla
 globally with the grid of ac8dfb9 (six-cut stacks) and the flow of cd2ecfa, then had the grid
 and repair of f6c9224. A rebuild from a clean checkout builds the three-cut grid at the floorplan,
 which global route has not yet met with a usable result.
+
+Detailed route, stopped
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed route of ``s9`` ran from 14:50 on 12 threads (``DETAILED_ROUTE_END_ITERATION =
+15``), beside the top's route for its first half hour:
+
+=====  =================  =================  =================
+pass   this build (s9)    six-cut build      routed run (r4)
+=====  =================  =================  =================
+0      57,341 (31 min)    52,489 (28 min)    47,435 (24 min)
+1      14,332 (36 min)    12,306 (40 min)    8,167 (29 min)
+2      12,330 (30 min)    10,113             6,033 (23 min)
+3      4,273 (31 min)     2,456              992 (14 min)
+4      2,987 (20 min)     1,485 (17 min)     461 (7 min)
+5      2,544 (20 min)     1,034
+=====  =================  =================  =================
+
+The router's report after pass 5 places 1,066 of the 2,544 violations at x = 100 to 140 um and
+y = 60 to 80 um, under input banks 1 and 2 where the channel mouths meet, and 1,050 at the same x
+and y = 0 to 20 um, at the partition's lower edge beneath them; 871 are shorts and 924 end-of-line
+keep-outs, on M2 and M3 most. At that pace the route, its mend, the ECO, the finish and sign-off
+could not end within the session, so the route was stopped after pass 5 (17:44). This build
+is routed no better than the six-cut build it came from, and both stand well behind the routed
+run's grid, so the slower passes come from the middle of the stage, where the nets between the
+input banks' channels and the strip below meet, more than from the rail stacks.

@@ -54,7 +54,7 @@ port hold at last gate      ``morph_tophat``  physical ECO (GR)   -60.7     --  
 three-cut stacks rebuilt    ``morph_stage``   global route (GR)   -1,028.1  -99,059    -291.3     0 (77 min)     --      --
 six-cut tree, grid rebuilt  ``morph_stage``   global route        --        --         --         2,070 (stop)   --      --
 grid rebuilt after GR       ``morph_stage``   GR repair (GR)      -163.5    -61,882    -82.6      0              --      --
-grid rebuilt after GR       ``morph_stage``   detailed, pass 2    --        --         --         0              12,330  --
+grid rebuilt after GR       ``morph_stage``   detailed, pass 5    --        --         --         0              2,544   --
 current flow, rebuilt       ``morph_tophat``  global route (GR)   -80.7     -810       -34.2      0              --      --
 tree buffers 35 um apart    ``morph_tophat``  global route (GR)   -81.9     -707       -43.2      0              --      --
 current flow, rebuilt       ``morph_tophat``  detailed route      --        --         --         0              0       --

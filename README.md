@@ -17,10 +17,12 @@ pin's slew and three signal pins' slew stay open (`runs/2026-12-26-regrid-and-ro
 stage (22 pass; routing, ir, slack, clocks and electrical open) and the top (23 pass; ir, drc,
 slack, clocks, electrical and levels open) still stand at their runs of
 `runs/2026-12-26-stage-and-top-routed.rst`. The stage's new build, with the register-file grid,
-the clock-gate fixes and slew repair after global route, is in detailed routing: its rebuild
-from the floorplan with three-cut rail stacks overflowed over the input banks in global route,
-so its grid was rebuilt on the global-route database of the six-cut build instead, which reads
--163.5 ps of setup at global route. No sign-off run covers that build yet.
+the clock-gate fixes and slew repair after global route, reads -163.5 ps of setup at global
+route, but its detailed route still had 2,544 violations after three hours and was stopped. Its
+rebuild from the floorplan with three-cut rail stacks had overflowed over the input banks in
+global route, so its grid was rebuilt on the global-route database of the six-cut build; both
+route slowly in the middle of the stage, where 213 nets join two bank pin channels. No sign-off
+run covers that build.
 
 ## Targets and results
 
@@ -91,13 +93,16 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   drives it by 230 ps, where the flow places SRAM clocks 50 ps ahead of the mean register; the
   stage's physical ECO on routed parasitics has not yet run
 - the stage's routing: the routed run left 4 router violations at input bank 2's pin-edge corner.
-  The new build's detailed route started at 14:50 on 12 threads and was at its fourth pass when
-  this README was written (57,341, 14,332 and 12,330 violations after passes 0 to 2, against
-  47,435, 8,167 and 6,033 on the routed run's grid). With the three-cut rail stacks that were to ease it,
-  the global router counts 43,786 more M3 tracks and 1,574 fewer M4 tracks, and the stage's
-  rebuild from its floorplan with them overflowed in global route over input banks 1 and 2 (77 minutes, then
-  -1,028 ps of setup); the routing database was made by rebuilding the grid after the six-cut
-  build's global route (`flow/regrid.tcl`), which `make` alone does not reproduce
+  The new build's detailed route (12 threads) stood at 2,544 violations after pass 5, three
+  hours in (57,341, 14,332, 12,330, 4,273, 2,987 after passes 0 to 4, against 47,435, 8,167,
+  6,033, 992 and 461 on the routed run's grid), and was stopped: it could not end within the
+  session. Its violations lie under input banks 1 and 2 and at the partition's lower edge beneath
+  them. With the three-cut rail stacks that were to ease it, the global router counts 43,786 more
+  M3 tracks and 1,574 fewer M4 tracks, and the stage's rebuild from its floorplan with them
+  overflowed in global route over input banks 1 and 2 (77 minutes, then -1,028 ps of setup): 213
+  nets join two pin channels there, most of them read data from the input banks into muxes that
+  stand in another bank's channel. The routing database was made by rebuilding the grid after
+  the six-cut build's global route (`flow/regrid.tcl`), which `make` alone does not reproduce
 - static IR drop in the stage (4.74%) and at the top (2.18%): each stage register file draws
   6.7 mW, and the first one's supply bars met one VDD strap. The new build has 0.216 um straps
   with a second pair over each file and via stacks every 5.4 um (an own estimate, not sign-off,
