@@ -80,9 +80,17 @@ What is left:
   needs, because of the cross-corner skew above.
 * clock slew on ``u_original.bank_address[3][2]``: the register stands in a bank pin channel at
   x = 90.7 um, 40 um from its leaf buffer ``clkbuf_leaf_28_clk``.
-* slew on ``wire842/A`` and ``wire835/A``: repair buffers on nets of about 96 um between pin
-  channels, which the full reroute made longer than global route had estimated (300.6 ps worst
-  slew on global-route parasitics before detailed routing).
+* slew on ``wire842/A`` and ``wire835/A``: repair buffers on nets that join cells in three and
+  four bank pin channels (``net842``: ``wire843`` at x = 186.6 um, loads at x = 130.1, 142.2 and
+  185.1 um and ``wire842`` at 90.8 um, all at y = 59 to 67 um in the channels), so that each
+  branch goes down to the logic strip and up again. Global-route parasitics read 300.6 ps of
+  worst slew before detailed routing.
+
+A second ECO round on the routed database (``make eco-route-morph_tophat`` again, a trial)
+mended 29 more port-fed endpoints with 31 cells, found 15 slew misses and inserted 5 buffers, and
+sign-off then read setup -8.6 ps on 18 endpoints, hold +9.0 ps, and the same clock pin and three
+slew pins (``wire842/A`` 0.461 ns). ``make signoff`` runs one round, so the partition stays at
+its first round's database and figures.
 
 Stage
 -----
@@ -113,7 +121,11 @@ register D pins. The gates that select among the input banks' read data for the 
 registers take inputs from banks that face two channels (banks 0 and 1 face channel 1, banks 2 and 3
 channel 2), so wherever such a gate stands in a channel, one of its inputs crosses the banks.
 Keeping those gates in the logic strip below the banks, where every input reaches it from below, is
-the fix that this points to; it was not tried.
+the fix that this points to; it was not tried. A build from the three-cut floorplan with half the
+channel density (``CHANNEL_DENSITY = 5``, ``s10``) had 199 such nets after the tree, against 408 in
+the six-cut build's tree database, yet its global route overflowed more (5,555 entries after the
+25th extra iteration, 3,029 after the 15th of a second round); it was stopped. So the count of
+nets between channels alone does not explain the overflow.
 Channel buffers (``CHANNEL_BUFFERS = 1``) were tried and found nothing to split: no net of the
 stage loads banks in two channels at global placement. ``flow/channel_buffers.tcl`` then stopped
 on its empty list; it now reports that instead.

@@ -61,6 +61,8 @@ current flow, rebuilt       ``morph_tophat``  detailed route      --        --  
 ECO, full reroute           ``morph_tophat``  routed, sign-off    -98.2     -180.0     +8.4       0              0       --
 hold cells after setup      ``morph_tophat``  routed, sign-off    -9.5      -51.4      +7.2       0              0       --
 regrid stage GR views       ``morph_top``     detailed route      --        --         --         0              0       --
+channel density 5%          ``morph_stage``   global route        --        --         --         3,029 (stop)   --      --
+second ECO round (trial)    ``morph_tophat``  routed, sign-off    -8.6      -63.6      +9.0       0              0       --
 ==========================  ================  ==================  ========  =========  =========  =============  ======  ===========
 
 Area is the flow's design area (cells and macros) after repair; for the first syntheses it is the
