@@ -35,8 +35,8 @@ with the configurations of 31806ae) and, for the top-hat partition, in
 extracted parasitics) or the project's own checks (`make own-checks`, flat timing on each level's
 final netlist and SPEF); the flat timing and clock-tree figures of the own checks come from the
 levels of `runs/2026-12-26-stage-and-top-routed.rst`, with the top-hat partition's earlier build,
-and the top-hat partition's cell-mix and floorplan checks from its new build. Estimates are named as such. The figures in this README come from
-commit b6e2fb1 and the runs it records.
+and the top-hat partition's cell-mix and floorplan checks from its new build. Estimates are named as such. The figures in this README come from the
+runs recorded up to commit 3e4a35e.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -142,7 +142,8 @@ and `signoff run --early` at every level, and ends with `N passed, N failed`.
 `make signoff` builds every level from a clean checkout to GDS (route, ECO, finish, the
 partitions' views, then the top), runs `signoff run` on each level, the project's own checks
 (`make own-checks`) and the gate-level scan and reset simulations (`make scan-shift reset-xprop`).
-It takes several hours; the stage's detailed routing alone took two hours on 12 threads.
+It takes several hours: the stage's detailed routing took two hours on 12 threads with the earlier
+grid, and had not ended after three with the current one.
 
 Other targets: `make synth-LEVEL`, `make place-LEVEL`, `make cts-LEVEL`, `make route-LEVEL`,
 `make eco-LEVEL`, `make eco-route-LEVEL`, `make finish-LEVEL`, `make repair-LEVEL`, `make abstract-LEVEL`,
