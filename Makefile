@@ -33,7 +33,7 @@ place:     $(addprefix place-,$(LEVELS))
 STAGES := synth floorplan place cts route finish
 
 define level_rules
-.PHONY: $(addsuffix -$(1),$(STAGES)) repair-$(1) eco-$(1) eco-route-$(1) clean-$(1) abstract-$(1) check-floorplan-$(1) layout-$(1)
+.PHONY: $(addsuffix -$(1),$(STAGES)) repair-$(1) eco-$(1) eco-route-$(1) trim-$(1) clean-$(1) abstract-$(1) check-floorplan-$(1) layout-$(1)
 $(foreach stage,$(STAGES),$(stage)-$(1): $(if $(filter morph_top,$(1)),abstracts)
 	$$(call orfs,$(1)) $(stage)
 )
@@ -62,6 +62,27 @@ eco-route-$(1): $(call results,$(1))/5_route.odb
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 $(call results,$(1))/5_route.odb:
 	$(MAKE) eco-$(1)
+
+# Hold-cell trim after the physical ECO (flow/hold_trim.tcl): Vt swaps of
+# delay cells on setup-failing paths, judged one corner a session as
+# sign-off times them. Up to TRIM_ROUNDS rounds, until one keeps no swap.
+# It reads and writes 5_route.odb; no wire changes.
+TRIM_ROUNDS ?= 4
+TRIM_SETUP_MARGIN ?= 2
+TRIM_MAX_ENDPOINTS ?= 200
+trim-$(1): $(call results,$(1))/5_route.odb
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_trim_extract \
+		ECO_SOURCE=5_route ECO_SPEF=5_6_trim.spef
+	rm -f $(call results,$(1))/5_6_trim_swaps.txt
+	set -e; for round in $$$$(seq $(TRIM_ROUNDS)); do \
+		$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/hold_trim.tcl RUN_LOG_NAME_STEM=5_6_trim_setup_$$$$round \
+			TRIM_PHASE=setup CORNERS=slow TRIM_SETUP_MARGIN=$(TRIM_SETUP_MARGIN) TRIM_MAX_ENDPOINTS=$(TRIM_MAX_ENDPOINTS); \
+		$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/hold_trim.tcl RUN_LOG_NAME_STEM=5_6_trim_hold_$$$$round \
+			TRIM_PHASE=hold CORNERS=fast; \
+		[ "$$$$(cat $(call results,$(1))/5_6_trim_round.txt)" != 0 ] || break; \
+	done
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/hold_trim.tcl RUN_LOG_NAME_STEM=5_6_trim_apply TRIM_PHASE=apply
+	rm -f $(call results,$(1))/5_6_trim.spef
 
 clean-$(1):
 	rm -rf $(BUILD)/$(1)
@@ -112,10 +133,12 @@ ECO_ROUTE_PARTITIONS ?= morph_tophat
 signoff:
 	$(MAKE) $(addprefix eco-,$(PARTITIONS))
 	$(MAKE) $(addprefix eco-route-,$(ECO_ROUTE_PARTITIONS))
+	$(MAKE) $(addprefix trim-,$(PARTITIONS))
 	$(MAKE) $(addprefix finish-,$(PARTITIONS))
 	$(MAKE) abstracts
 	$(MAKE) eco-morph_top
 	$(MAKE) eco-route-morph_top
+	$(MAKE) trim-morph_top
 	$(MAKE) finish-morph_top
 	status=0; \
 	for level in $(LEVELS); do \

@@ -1,10 +1,15 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
-
-# SDC AS SIGN-OFF READS IT
-set ::clock_tree_built 1
-source $::env(CTS_SDC_FILE)
-set_propagated_clock [all_clocks]
+# The design loads with an empty SDC: 5_route.sdc holds the port delays
+# that the tree stage wrote, each with the reference register of its own
+# time as a literal pin, which would stay beside the project SDC's (a delay
+# with a reference pin cannot be unset). The project SDC is read after the
+# extracted wires, as sign-off reads them, since the port budgets'
+# reference register is chosen from the clock arrivals at that moment: on
+# estimated wires it was another register than sign-off's, 4.5 ps apart at
+# the top-hat partition's stream inputs.
+close [open $::env(RESULTS_DIR)/5_empty.sdc w]
+load_design 5_3_fillcell.odb 5_empty.sdc
+file delete $::env(RESULTS_DIR)/5_empty.sdc
 
 # EXTRACTED PARASITICS
 # From flow/eco_extract.tcl. One extraction serves both corners, as in the
@@ -13,6 +18,11 @@ set spef $::env(RESULTS_DIR)/5_4_eco.spef
 foreach corner { slow fast } {
   read_spef -corner $corner $spef
 }
+
+# SDC AS SIGN-OFF READS IT
+set ::clock_tree_built 1
+source $::env(CTS_SDC_FILE)
+set_propagated_clock [all_clocks]
 
 proc report_slack { label } {
   puts $label

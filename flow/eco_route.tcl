@@ -8,17 +8,27 @@
 # each net whose pins changed or moved, routes those nets again and puts the
 # fillers back. It writes 5_route.odb again, which finish takes.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-
-# SDC AS SIGN-OFF READS IT
-set ::clock_tree_built 1
-source $::env(CTS_SDC_FILE)
-set_propagated_clock [all_clocks]
+# The design loads with an empty SDC: 5_route.sdc holds the port delays
+# that the tree stage wrote, each with the reference register of its own
+# time as a literal pin, which would stay beside the project SDC's (a delay
+# with a reference pin cannot be unset). The project SDC is read after the
+# extracted wires, as sign-off reads them, since the port budgets'
+# reference register is chosen from the clock arrivals at that moment: on
+# estimated wires it was another register than sign-off's, 4.5 ps apart at
+# the top-hat partition's stream inputs.
+close [open $::env(RESULTS_DIR)/5_empty.sdc w]
+load_design 5_route.odb 5_empty.sdc
+file delete $::env(RESULTS_DIR)/5_empty.sdc
 
 set spef $::env(RESULTS_DIR)/5_5_eco_route.spef
 foreach corner { slow fast } {
   read_spef -corner $corner $spef
 }
+
+# SDC AS SIGN-OFF READS IT
+set ::clock_tree_built 1
+source $::env(CTS_SDC_FILE)
+set_propagated_clock [all_clocks]
 
 proc eco_report { label } {
   puts $label
@@ -59,6 +69,7 @@ remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+source $::env(FLOW_DIR)/eco_split.tcl
 repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
 # The hold cells are freed for hold repair only: freed before
 # repair_design, they served as its slew buffers, and the top-hat
