@@ -37,6 +37,14 @@ export HOLD_SLACK_MARGIN ?= 10
 export SLEW_MARGIN ?= 30
 export CAP_MARGIN ?= 10
 export SETUP_SLACK_MARGIN ?= 0
+# PHYSICAL ECO
+# Long routed nets and far clock sinks split by a buffer (flow/eco_split.tcl):
+# signal pins over 90% of the 320 ps slew limit, register clock pins over 50
+# ps (the clock limit is 60 ps at TT).
+export ECO_SPLIT_SLEW ?= 288
+export ECO_SPLIT_BUFFER ?= BUFx4f_ASAP7_75t_L
+export ECO_SPLIT_CLOCK_SLEW ?= 50
+export ECO_SPLIT_CLOCK_BUFFER ?= BUFx4_ASAP7_75t_SL
 
 # FLOORPLAN
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl

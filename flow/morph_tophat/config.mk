@@ -33,10 +33,3 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export ECO_REROUTE_ALL ?= 1
 # ECO_REROUTE_ALL = 0 on make's command line routes only the changed nets,
 # for a second round on a database that the first has routed.
-# Long routed nets and far clock sinks split by a buffer (flow/eco_split.tcl):
-# signal pins over 90% of the 320 ps slew limit, register clock pins over 50
-# ps (the clock limit is 60 ps at TT).
-export ECO_SPLIT_SLEW ?= 288
-export ECO_SPLIT_BUFFER ?= BUFx4f_ASAP7_75t_L
-export ECO_SPLIT_CLOCK_SLEW ?= 50
-export ECO_SPLIT_CLOCK_BUFFER ?= BUFx4_ASAP7_75t_SL
