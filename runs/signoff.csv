@@ -39,8 +39,8 @@ morph_tophat,exceptions,12
 morph_tophat,hold_slack_ns,0.007182
 morph_tophat,max_delays_ns,0.888
 morph_tophat,period_ns,0.888
-morph_tophat,power_mw,53.3728
-morph_tophat,setup_slack_ns,-0.009451
+morph_tophat,power_mw,53.3729
+morph_tophat,setup_slack_ns,0.002861
 morph_tophat,synth_cells,10696
 morph_tophat,timed_endpoints,10224
 morph_tophat,wire_length_um,299758
