@@ -10,9 +10,10 @@
 #
 # Each signal net with input pins above ECO_SPLIT_SLEW ps of slew gets a
 # buffer (ECO_SPLIT_BUFFER) midway between its driver and the centroid of
-# those pins, which it then drives. Each register clock pin above
-# ECO_SPLIT_CLOCK_SLEW ps gets a clock buffer (ECO_SPLIT_CLOCK_BUFFER)
-# midway between its leaf driver and the register. Slews are the worst of
+# those pins, which it then drives. Register clock pins above
+# ECO_SPLIT_CLOCK_SLEW ps get a clock buffer (ECO_SPLIT_CLOCK_BUFFER), one
+# a leaf net, at the centroid of those registers, so that the long wire
+# ends at a buffer's input (limit 320 ps) and not at a clock pin (60 ps). Slews are the worst of
 # the loaded corners. The legalisation and routing that follow in
 # flow/eco_route.tcl take the new cells like the repairs' own.
 proc eco_split_driver { net } {
@@ -27,7 +28,7 @@ proc eco_split_location { iterm } {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
 }
-proc eco_split { pins buffer label } {
+proc eco_split { pins buffer label fraction } {
   # pins: STA pins of one net, all inputs
   set block [ord::get_db_block]
   set first [lindex $pins 0]
@@ -46,8 +47,8 @@ proc eco_split { pins buffer label } {
   }
   set n [llength $pins]
   lassign [eco_split_location $driver] dx dy
-  set x [expr { ($dx + $sx / $n) / 2.0 }]
-  set y [expr { ($dy + $sy / $n) / 2.0 }]
+  set x [expr { $dx + $fraction * ($sx / $n - $dx) }]
+  set y [expr { $dy + $fraction * ($sy / $n - $dy) }]
   # Without names of its own, insert_buffer crashed (SIGSEGV in makeNewName)
   incr ::eco_split_index
   set inst [insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y] \
@@ -73,15 +74,22 @@ if { [info exists ::env(ECO_SPLIT_SLEW)] && $::env(ECO_SPLIT_SLEW) ne "" } {
     }
   }
   dict for {name pins} $by_net {
-    incr split_count [eco_split $pins $::env(ECO_SPLIT_BUFFER) "slew"]
+    incr split_count [eco_split $pins $::env(ECO_SPLIT_BUFFER) "slew" 0.5]
   }
 }
 if { [info exists ::env(ECO_SPLIT_CLOCK_SLEW)] && $::env(ECO_SPLIT_CLOCK_SLEW) ne "" } {
+  # One buffer a leaf net, for all of its register clock pins over the
+  # threshold: one a pin put 27 buffers side by side at the top's ring_clk
+  # registers
+  set by_net [dict create]
   foreach pin [sta::all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
     if { $slew > $::env(ECO_SPLIT_CLOCK_SLEW) } {
-      incr split_count [eco_split [list $pin] $::env(ECO_SPLIT_CLOCK_BUFFER) "clock"]
+      dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
     }
+  }
+  dict for {name pins} $by_net {
+    incr split_count [eco_split $pins $::env(ECO_SPLIT_CLOCK_BUFFER) "clock" 1.0]
   }
 }
 utl::info FLW 984 "ECO split: $split_count buffers inserted."
