@@ -85,7 +85,7 @@ if { [info exists ::env(ECO_SPLIT_CLOCK_SLEW)] && $::env(ECO_SPLIT_CLOCK_SLEW) n
   foreach pin [sta::all_registers -clock_pins] {
     # A partition's clock pin is left to the top's trees: a buffer there
     # would move its whole tree against the others
-    if { [[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock } { continue }
+    if { [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } { continue }
     set slew [get_property $pin slew_max]
     if { $slew > $::env(ECO_SPLIT_CLOCK_SLEW) } {
       dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
