@@ -102,7 +102,8 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # One session per corner, because a view written with several corners
 # loaded takes the slow clock-to-output at the fast corner too.
 # ABSTRACT_SOURCE = 3_6_place_repair serves for a trial of the top before
-# the partitions are routed.
+# the partitions are routed; ABSTRACT_SOURCE = 5_route, with a 5_route.spef
+# from flow/eco_extract.tcl beside it, lets the top start while finish runs.
 ABSTRACT_SOURCE ?= 6_final
 abstract_orfs = $(call orfs,$(1)) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
 	run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=write_views

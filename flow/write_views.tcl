@@ -13,7 +13,9 @@ set ::abstract_views 1
 read_sdc $sdc_file
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-if { $design_stage >= 6 && [file exists $::env(RESULTS_DIR)/$stem.spef] } {
+# A routed database's extracted wires: 6_final.spef from finish, or a SPEF
+# that flow/eco_extract.tcl wrote beside 5_route.odb (ECO_SPEF=5_route.spef)
+if { $design_stage >= 5 && [file exists $::env(RESULTS_DIR)/$stem.spef] } {
   read_spef $::env(RESULTS_DIR)/$stem.spef
 } else {
   # Before the tree the clock is one unbuffered net, whose wire delay would
