@@ -131,10 +131,13 @@ abstracts: $(addprefix abstract-,$(PARTITIONS))
 # The stage's physical ECO (an incremental detailed route on its largest
 # database) has not yet run through; its routed database takes the Vt ECO only.
 ECO_ROUTE_PARTITIONS ?= morph_tophat
+# The hold trim times each candidate swap; on the stage, whose misses come
+# from its clock tree, it is left out.
+TRIM_PARTITIONS ?= morph_tophat
 signoff:
 	$(MAKE) $(addprefix eco-,$(PARTITIONS))
 	$(MAKE) $(addprefix eco-route-,$(ECO_ROUTE_PARTITIONS))
-	$(MAKE) $(addprefix trim-,$(PARTITIONS))
+	$(MAKE) $(addprefix trim-,$(TRIM_PARTITIONS))
 	$(MAKE) $(addprefix finish-,$(PARTITIONS))
 	$(MAKE) abstracts
 	$(MAKE) eco-morph_top
