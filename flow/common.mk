@@ -74,6 +74,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export CTS_SDC_FILE := $(SDC_FILE)
 # SRAM clock lead on the register tree at FF, in ps
 export SRAM_CLOCK_LEAD ?= 50
+# Delay between a partition's clock port and its tree (flow/cts_repair.tcl), in ps at SS; none by default
+export CTS_ROOT_DELAY_PS ?= 0
+export CTS_ROOT_DELAY_CELL ?= BUFx4_ASAP7_75t_L
 # Clock leaves further than this from the mean arrival move to another tree net (flow/leaf_balance.tcl)
 export LEAF_BALANCE_PS ?= 15
 export LEAF_BALANCE_REACH ?= 60

@@ -6,6 +6,31 @@ source $::env(CTS_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# ROOT DELAY
+# A partition whose tree is shorter than the others' gets buffers between
+# its clock port and the tree's root until its registers' mean arrival at
+# SS has risen by CTS_ROOT_DELAY_PS, so that its registers switch with the
+# other partitions' and with the top's register cluster, which follows
+# their mean insertion. The port budgets name a reference register, so
+# they follow.
+if {$::env(CTS_ROOT_DELAY_PS) > 0} {
+  set start [mean_clock_arrival clk slow]
+  set root [get_cells clkbuf_0_clk]
+  lassign [[sta::sta_to_db_inst $root] getLocation] root_x root_y
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  for {set count 0} {$count < 20} {incr count} {
+    set added [expr {[mean_clock_arrival clk slow] - $start}]
+    if {$added >= $::env(CTS_ROOT_DELAY_PS) - 10} break
+    set port_net [[[ord::get_db_block] findBTerm clk] getNet]
+    insert_buffer -net [get_nets [$port_net getName]] -buffer_cell $::env(CTS_ROOT_DELAY_CELL) \
+      -buffer_name clk_root_delay -net_name clk_root_delay_net \
+      -location [list [expr {$root_x / double($micron)}] [expr {$root_y / double($micron)}]]
+    estimate_parasitics -placement
+  }
+  utl::info FLW 957 [format "Root delay: %d buffers add %.1f ps to the mean clock arrival at SS (target %s ps)." \
+    $count [expr {[mean_clock_arrival clk slow] - $start}] $::env(CTS_ROOT_DELAY_PS)]
+}
+
 # LEAVES
 if {$::env(LEAF_BALANCE_PS) > 0} {
   source $::env(FLOW_DIR)/leaf_balance.tcl
