@@ -63,6 +63,10 @@ hold cells after setup      ``morph_tophat``  routed, sign-off    -9.5      -51.
 regrid stage GR views       ``morph_top``     detailed route      --        --         --         0              0       --
 channel density 5%          ``morph_stage``   global route        --        --         --         3,029 (stop)   --      --
 second ECO round (trial)    ``morph_tophat``  routed, sign-off    -8.6      -63.6      +9.0       0              0       --
+hold trim, first round      ``morph_tophat``  routed, sign-off    +2.9      0          +7.2       0              0       --
+splits, second round, trim  ``morph_tophat``  routed, sign-off    +2.5      0          +7.5       0              0       1,864.5
+stage route again (s9)      ``morph_stage``   detailed route      --        --         --         0              1,222   --
+root delay 90 ps (trial)    ``morph_tophat``  tree+repair         +0.1      --         -41.4      --             --      --
 ==========================  ================  ==================  ========  =========  =========  =============  ======  ===========
 
 Area is the flow's design area (cells and macros) after repair; for the first syntheses it is the
@@ -99,6 +103,10 @@ Records:
 * ``2026-12-26-regrid-and-route.rst``: the top-hat partition rebuilt with port hold on the port's
   branch and a full reroute in its ECO, signed off again; the stage's global route with three-cut
   stacks, its grid rebuilt after global route, slew repair there, and its detailed route
+* ``2026-12-26-hold-trim.rst``: the ECO sessions' reading of the port budgets, the hold trim by
+  Vt swap one corner a session, ECO splits of long nets and far clock sinks, the top-hat
+  partition signed off (SIGNOFF PASS), the stage's detailed route run again, the top-hat
+  partition's short tree against the top's cluster and a root-delay trial
 
 Pictures of the placed levels: ``morph_stage_placed.png``, ``morph_tophat_placed.png``,
 ``morph_top_placed.png``; of the routed levels: ``morph_tophat_routed.png``,
