@@ -1,12 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-# The design loads with an empty SDC: 5_route.sdc holds the port delays
-# that the tree stage wrote, each with the reference register of its own
-# time as a literal pin, which would stay beside the project SDC's (a delay
-# with a reference pin cannot be unset). The project SDC is read after the
-# extracted wires, as sign-off reads them, since the port budgets'
-# reference register is chosen from the clock arrivals at that moment: on
-# estimated wires it was another register than sign-off's, 4.5 ps apart at
-# the top-hat partition's stream inputs.
+# Loaded with an empty SDC, because 5_route.sdc names the tree stage's
+# reference register as a literal pin, and a delay with a reference pin
+# cannot be unset. The project SDC follows the SPEF, as in sign-off, since
+# it picks the budgets' reference register from the arrivals of that time.
 close [open $::env(RESULTS_DIR)/5_empty.sdc w]
 load_design 5_3_fillcell.odb 5_empty.sdc
 file delete $::env(RESULTS_DIR)/5_empty.sdc

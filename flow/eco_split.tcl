@@ -1,21 +1,4 @@
-# SPLITS OF LONG ROUTED WIRES, SOURCED BY flow/eco_route.tcl
-#
-# repair_design in the physical ECO judges a net that it does not change on
-# its extracted wires, but leaves some nets whose routes run down from one
-# bank pin channel to the logic strip and up into another: on the top-hat
-# partition three 96 um nets, each from a BUFx16f to another, kept 0.38 to
-# 0.46 ns of slew at SS (limit 0.32 ns), and one register that stands in a
-# pin channel 40 um from its leaf buffer kept 133 ps of clock slew (limit
-# 60 ps at TT, where it read 129 ps).
-#
-# Each signal net with input pins above ECO_SPLIT_SLEW ps of slew gets a
-# buffer (ECO_SPLIT_BUFFER) midway between its driver and the centroid of
-# those pins, which it then drives. Register clock pins above
-# ECO_SPLIT_CLOCK_SLEW ps get a clock buffer (ECO_SPLIT_CLOCK_BUFFER), one
-# a leaf net, at the centroid of those registers, so that the long wire
-# ends at a buffer's input (limit 320 ps) and not at a clock pin (60 ps). Slews are the worst of
-# the loaded corners. The legalisation and routing that follow in
-# flow/eco_route.tcl take the new cells like the repairs' own.
+# HELPERS
 proc eco_split_driver { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } { return $iterm }
@@ -58,10 +41,13 @@ proc eco_split { pins buffer label fraction } {
   return 1
 }
 
+# SIGNAL NETS
+# A buffer midway between the driver and the pins over ECO_SPLIT_SLEW,
+# which repair_design leaves where the routed wire runs down from one bank
+# pin channel to the logic strip and up into another
 set split_count 0
 if { ![info exists ::eco_split_index] } { set ::eco_split_index 0 }
 if { [info exists ::env(ECO_SPLIT_SLEW)] && $::env(ECO_SPLIT_SLEW) ne "" } {
-  # Signal nets: input pins over the threshold, by net
   set by_net [dict create]
   foreach pin [get_pins -hierarchical * -filter "direction == input"] {
     set net [get_nets -quiet -of_objects $pin]
@@ -77,10 +63,10 @@ if { [info exists ::env(ECO_SPLIT_SLEW)] && $::env(ECO_SPLIT_SLEW) ne "" } {
     incr split_count [eco_split $pins $::env(ECO_SPLIT_BUFFER) "slew" 0.5]
   }
 }
+# CLOCK SINKS
+# One buffer a leaf net, at the centroid of its register clock pins over
+# ECO_SPLIT_CLOCK_SLEW, so that the long wire ends at a buffer input
 if { [info exists ::env(ECO_SPLIT_CLOCK_SLEW)] && $::env(ECO_SPLIT_CLOCK_SLEW) ne "" } {
-  # One buffer a leaf net, for all of its register clock pins over the
-  # threshold: one a pin put 27 buffers side by side at the top's ring_clk
-  # registers
   set by_net [dict create]
   foreach pin [sta::all_registers -clock_pins] {
     # A partition's clock pin is left to the top's trees: a buffer there

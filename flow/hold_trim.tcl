@@ -1,37 +1,9 @@
-# HOLD-CELL TRIM ON THE ROUTED DATABASE, ONE CORNER A SESSION
-#
-# Hold repair puts delay cells on paths that start at a port or at a
-# register whose clock scales apart from the capturing register's between
-# SS and FF. Some of those paths then miss setup at SS by a few
-# picoseconds while they hold at FF with 15 to 50 ps to spare. The ECO's
-# timer cannot weigh the two: with both corners loaded, the port budgets'
-# reference register (the register nearest the mean arrival at every
-# corner) differs from the one that a single-corner session picks, as
-# sign-off runs, so it reads those ports' slack 5 to 10 ps apart from
-# sign-off.
-#
-# This step speeds up cells on setup-failing paths, delay cells and logic
-# alike, by a Vt swap (R to L, L to SL), which keeps the layout of the cell
-# and its wires, in sessions that load one corner as sign-off does:
-#   TRIM_PHASE = setup (CORNERS = slow): lists the endpoints whose setup
-#     slack is below TRIM_SETUP_MARGIN, and for each the combinational
-#     cells on its worst path with one Vt step faster, each with its setup
-#     gain at the endpoint and its worst hold slack through the cell at this
-#     corner after the swap.
-#   TRIM_PHASE = hold (CORNERS = fast): takes the candidates endpoint by
-#     endpoint, worst first, and keeps at most one swap per endpoint: the
-#     one with the largest setup gain whose worst hold slack, through the
-#     cell at both corners, stays at HOLD_SLACK_MARGIN or more. A kept swap
-#     stays in place while the next candidates are timed.
-#   TRIM_PHASE = apply: makes the swaps on 5_route.odb and writes it again.
-# make trim-LEVEL runs the rounds. The swaps so far are in
-# 5_6_trim_swaps.txt; each session makes them before it times anything.
 source $::env(SCRIPTS_DIR)/load.tcl
-# The design loads with an empty SDC. 5_route.sdc holds the port delays
-# that the tree stage wrote, each with the reference register of its own
-# time as a literal pin; read before the project's SDC, they would stay
-# beside the new ones, since a delay with a reference pin cannot be unset.
-# The apply phase keeps 5_route.sdc, which it writes again.
+
+# DESIGN
+# Loaded with an empty SDC, because 5_route.sdc names the tree stage's
+# reference register as a literal pin, and a delay with a reference pin
+# cannot be unset.
 if { $::env(TRIM_PHASE) eq "apply" } {
   load_design 5_route.odb 5_route.sdc
 } else {
@@ -45,6 +17,7 @@ set results $::env(RESULTS_DIR)
 set swaps_file $results/5_6_trim_swaps.txt
 set candidates_file $results/5_6_trim_candidates.txt
 
+# SWAPS OF EARLIER ROUNDS
 set db [ord::get_db]
 set block [ord::get_db_block]
 proc read_swaps { file } {
@@ -78,16 +51,15 @@ if { $phase eq "apply" } {
   exit
 }
 
-# EXTRACTED WIRES, THEN THE SDC, AS SIGN-OFF READS THEM
-# The port budgets' reference register is chosen when the SDC is read, from
-# the clock arrivals of that moment: read before the SPEF, on estimated
-# wires, it chose another register than sign-off does (4.5 ps apart at the
-# top-hat partition's stream inputs).
+# PARASITICS AND SDC
+# The SPEF goes first: the SDC picks the budgets' reference register from
+# the clock arrivals at the time it is read.
 read_spef $results/5_6_trim.spef
 set ::clock_tree_built 1
 source $::env(CTS_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# HELPERS
 proc faster_vt { master_name } {
   foreach { from to } { _ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL } {
     if { [string match *$from $master_name] } {
@@ -111,6 +83,9 @@ proc try_swap { inst_name master_name } {
   return $old
 }
 
+# SETUP PHASE
+# Endpoints under TRIM_SETUP_MARGIN, and for each cell on the worst path
+# the setup gain of one Vt step and the hold through the cell afterwards
 if { $phase eq "setup" } {
   set margin $::env(TRIM_SETUP_MARGIN)
   set failing {}
@@ -132,7 +107,7 @@ if { $phase eq "setup" } {
     lappend failing [list $ep $slack $cells]
   }
   utl::info FLW 994 "Hold trim: [llength $failing] endpoints below $margin ps of setup at the slow corner."
-  # The worst TRIM_MAX_ENDPOINTS a round, since each candidate is timed
+  # Each candidate is timed, so only the worst TRIM_MAX_ENDPOINTS a round
   set failing [lrange [lsort -real -index 1 $failing] 0 [expr { $::env(TRIM_MAX_ENDPOINTS) - 1 }]]
   set out [open $candidates_file w]
   foreach item $failing {
@@ -154,6 +129,9 @@ if { $phase eq "setup" } {
   exit
 }
 
+# HOLD PHASE
+# One swap an endpoint, worst endpoint first, the largest gain whose hold
+# stays within HOLD_SLACK_MARGIN at both corners; kept swaps stay in place
 if { $phase eq "hold" } {
   set margin $::env(HOLD_SLACK_MARGIN)
   set in [open $candidates_file]
@@ -163,7 +141,6 @@ if { $phase eq "hold" } {
     dict lappend by_ep $ep [list $slack $inst_name $faster $gain $slow_hold $pin_name]
   }
   close $in
-  # Worst endpoint first; on each, the candidates by setup gain
   set order [lsort -real -index 1 [lmap ep [dict keys $by_ep] { list $ep [lindex [dict get $by_ep $ep] 0 0] }]]
   set kept {}
   set swapped [dict create]
