@@ -8,9 +8,9 @@ pixel pipeline runs on ``clk`` at 1.125 GHz and the configuration ring on ``ring
 asynchronous to ``clk``. Signals are routed up to M7 in the top and up to M5 inside the
 partitions, and M8 and M9 carry power.
 
-The block is not signed off. The flow has been run through placement and setup repair at all three
-levels, and no clock tree has been built yet. Every figure below that depends on the layout is
-therefore an estimate.
+The block is not signed off. Every level has been routed to GDS and run through the sign-off
+command. The top-hat partition passes it; the stage partition and the top do not, and their open
+items are listed in the README and in ``signoff/pending``.
 
 Hand-off views
 --------------
@@ -23,28 +23,23 @@ databases, finishes the top and runs the sign-off command on each level.
 =====================  ===================================  =================================  ==============================
 view                   target                               file                               exists today
 =====================  ===================================  =================================  ==============================
-GDS, assembled         ``make signoff``                     ``6_final.gds`` of ``morph_top``   no
-GDS, partitions        ``make finish-LEVEL``                ``6_final.gds``                    no
-LEF, partitions        ``make abstract-LEVEL``              ``LEVEL.lef``                      yes, from placement
-Liberty, partitions    ``make abstract-LEVEL``              ``LEVEL_slow.lib``,                yes, from placement, slow and
-                                                            ``LEVEL_fast.lib``                 fast only
+GDS, assembled         ``make signoff``                     ``6_final.gds`` of ``morph_top``   yes
+GDS, partitions        ``make finish-LEVEL``                ``6_final.gds``                    yes
+LEF, partitions        ``make abstract-LEVEL``              ``LEVEL.lef``                      yes, from the routed database
+Liberty, partitions    ``make abstract-LEVEL``              ``LEVEL_slow.lib``,                yes, from the routed database
+                                                            ``LEVEL_typ.lib``,
+                                                            ``LEVEL_fast.lib``
 netlist, synthesised   ``make synth-LEVEL``                 ``1_2_yosys.v``                    yes, without scan chains
-netlist, routed        ``make finish-LEVEL``                ``6_final.v``                      no
-SPEF                   ``make finish-LEVEL``                ``6_final.spef``                   no
+netlist, routed        ``make finish-LEVEL``                ``6_final.v``                      yes
+SPEF                   ``make finish-LEVEL``                ``6_final.spef``                   yes
 SDC                    in the repository, by mode           ``morph_top_func.sdc``,            yes
                                                             ``morph_top_shift.sdc``
 placed database        ``make place-LEVEL``                 ``3_place.odb``                    yes, all levels
 =====================  ===================================  =================================  ==============================
 
-Today the flow has been run through placement only. The partition views exist from placement,
-and the GDS, the SPEF and the routed netlists do not exist yet.
-
-The partition views that exist today come from the placed and setup-repaired databases. Inside
-them the clocks are ideal and the parasitics are estimated from placement, so they serve the top's
-placement and its first timing, not sign-off. ``make signoff`` writes them again from the routed
-databases. The abstract target writes one Liberty view per corner, each in a separate session,
-because a view written with several corners loaded carries the slow clock-to-output into the
-fast view.
+The partition views come from the routed databases with their extracted parasitics. The
+abstract target writes one Liberty view per corner, each in a separate session, because a view
+written with several corners loaded carries the slow clock-to-output into the fast view.
 
 Scan flops are swapped in after the floorplan and the chains are stitched after global placement.
 The synthesised netlists therefore have no scan chains, and the first netlist with chains is the
@@ -109,8 +104,8 @@ relation between them.
 
 The ``clk`` tree is planned at about 460 ps of insertion at SS, with a tap arrival spread of 30 ps
 at SS and FF and a skew of 100 ps over the registers of both levels. The plan is in the
-specification, section Clock structure. Neither tree is built, and the insertion seen at the pins
-will come from the tap report of the built tree.
+specification, section Clock structure. The built trees miss the insertion and skew plan; the
+measured figures are in the README.
 
 Port budgets of the top
 -----------------------
