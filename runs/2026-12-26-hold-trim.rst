@@ -136,8 +136,21 @@ The stage and the top
 The stage's detailed route (``s9`` database, 12 threads) was run again from its global route,
 since it had been stopped after pass 5. It repeated the earlier run exactly up to there (57,341,
 14,332, 12,330, 4,273, 2,987, 2,544) and went on: 2,154 after pass 6, 1,736 after pass 8, 1,607
-and 1,222 after passes 9 and 10, each pass 12 to 18 minutes. Its end, mend, ECO and sign-off
-are given below as far as they ran within the session.
+and 1,222 after passes 9 and 10, then 1,109, 935, 864, 763 and 703 after passes 11 to 15, each
+pass 12 to 22 minutes, 5 h 14 min in all (peak 35.5 GB). The last pass's count::
+
+    Viol/Layer          M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl            0      0      0     32      0      9      0
+    EOL                 22      0      7      0      8      0      2
+    Metal Spacing       35      0     35      0     34      0      2
+    Recheck              5      0      6      0      1      0      0
+    Short              141      3    101      1     41      1      1
+    eolKeepOut         111      0     36      0     60      0      9
+
+The mend stage (``flow/drt_mend.tcl``) started on those 703 violations as the session ended;
+its result, and the stage's Vt ECO, finish, views and sign-off, did not run within it. The
+stage's recorded sign-off and the top's stay at ``2026-12-26-stage-and-top-routed.rst``, and the
+top was not built again on the new stage.
 
 A dry run of the top's new steps on the current views (the stage's global-route views and the
 top-hat partition's trimmed views) routed the top's physical ECO clean (880 violations after the

@@ -65,7 +65,7 @@ channel density 5%          ``morph_stage``   global route        --        --  
 second ECO round (trial)    ``morph_tophat``  routed, sign-off    -8.6      -63.6      +9.0       0              0       --
 hold trim, first round      ``morph_tophat``  routed, sign-off    +2.9      0          +7.2       0              0       --
 splits, second round, trim  ``morph_tophat``  routed, sign-off    +2.5      0          +7.5       0              0       1,864.5
-stage route again (s9)      ``morph_stage``   detailed route      --        --         --         0              1,222   --
+stage route again (s9)      ``morph_stage``   detailed route      --        --         --         0              703     --
 root delay 90 ps (trial)    ``morph_tophat``  tree+repair         +0.1      --         -41.4      --             --      --
 ==========================  ================  ==================  ========  =========  =========  =============  ======  ===========
 

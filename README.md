@@ -18,9 +18,10 @@ The stage (22 pass; routing, ir, slack, clocks and electrical open) and the top 
 drc, slack, clocks, electrical and levels open) still stand at their runs of
 `runs/2026-12-26-stage-and-top-routed.rst`. The stage's new build, with the register-file grid,
 the clock-gate fixes and slew repair after global route, reads -163.5 ps of setup at global
-route; its detailed route, run again this session on 12 threads, went down slowly in the middle
-of the stage, where 213 nets join two bank pin channels (1,222 violations after pass 10). No
-sign-off run covers that build, and the top waits for it.
+route; its detailed route, run again on 12 threads, went down slowly in the middle of the
+stage, where 213 nets join two bank pin channels, and ended its last pass (15) with 703
+violations after 5 h 14 min. Its mend, ECO, finish and sign-off have not run, and the top waits
+for it.
 
 ## Targets and results
 
@@ -35,7 +36,7 @@ or the project's own checks (`make own-checks`, flat timing on each level's fina
 SPEF); the flat timing and clock-tree figures of the own checks come from the levels of
 `runs/2026-12-26-stage-and-top-routed.rst`, with the top-hat partition's earlier build, and the
 top-hat partition's cell-mix and floorplan checks from its signed-off build. Estimates are named
-as such. The figures in this README come from the runs recorded up to commit d763985.
+as such. The figures in this README come from the runs recorded up to this commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -96,10 +97,11 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   stage's physical ECO on routed parasitics has not yet run
 - the stage's routing: the routed run left 4 router violations at input bank 2's pin-edge corner.
   The new build's detailed route (12 threads), run again from its global route, stood at 2,544
-  violations after pass 5 and 1,222 after pass 10, 12 to 18 minutes a pass (57,341, 14,332,
-  12,330, 4,273, 2,987 after passes 0 to 4, against 47,435, 8,167, 6,033, 992 and 461 on the
-  routed run's grid). Its violations lie under input banks 1 and 2 and at the partition's lower
-  edge beneath them. With the three-cut rail stacks that were to ease it, the global router counts 43,786 more
+  violations after pass 5 and 703 after pass 15, 5 h 14 min in all (57,341, 14,332, 12,330,
+  4,273, 2,987 after passes 0 to 4, against 47,435, 8,167, 6,033, 992 and 461 on the routed
+  run's grid); shorts on M2 and M3 are most of them. Its violations lie under input banks 1 and
+  2 and at the partition's lower edge beneath them. The mend stage had not ended when the
+  session did. With the three-cut rail stacks that were to ease it, the global router counts 43,786 more
   M3 tracks and 1,574 fewer M4 tracks, and the stage's rebuild from its floorplan with them
   overflowed in global route over input banks 1 and 2 (77 minutes, then -1,028 ps of setup): 213
   nets join two pin channels there, most of them read data from the input banks into muxes that
@@ -147,7 +149,7 @@ partition's physical ECO, the hold trim on the top-hat partition and the top, fi
 partitions' views, then the top), runs `signoff run` on each level, the project's own checks
 (`make own-checks`) and the gate-level scan and reset simulations (`make scan-shift reset-xprop`).
 It takes several hours: the stage's detailed routing took two hours on 12 threads with the earlier
-grid, and more than four with the current one.
+grid, and 5 h 14 min (to pass 15, before its mend) with the current one.
 
 Other targets: `make synth-LEVEL`, `make place-LEVEL`, `make cts-LEVEL`, `make route-LEVEL`,
 `make eco-LEVEL`, `make eco-route-LEVEL`, `make trim-LEVEL`, `make finish-LEVEL`, `make repair-LEVEL`, `make abstract-LEVEL`,
