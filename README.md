@@ -36,7 +36,7 @@ or the project's own checks (`make own-checks`, flat timing on each level's fina
 SPEF); the flat timing and clock-tree figures of the own checks come from the levels of
 `runs/2026-12-26-stage-and-top-routed.rst`, with the top-hat partition's earlier build, and the
 top-hat partition's cell-mix and floorplan checks from its signed-off build. Estimates are named
-as such. The figures in this README come from the runs recorded up to this commit.
+as such. The figures in this README come from the runs recorded up to commit b9795a0.
 
 | target | specification | measured | run |
 |---|---|---|---|
