@@ -15,12 +15,16 @@ add_pdn_stripe -grid {core} -layer {M1} -width {0.018} -pitch {0.54} -offset {0}
 add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {core} -layer {M5} -width $strap_width -spacing {0.072} -pitch $strap_pitch -offset {0.3} \
   -extend_to_boundary
-# Masters named in PDN_DENSE_MASTERS get a second strap pair half a pitch
-# from the regular ones wherever the pair lies over an instance, so that
-# their supply bars meet straps at half the pitch. These straps are pins too.
+# Masters named in PDN_DENSE_MASTERS get more strap pairs between the
+# regular ones wherever a pair lies over an instance: PDN_DENSE_SPLIT - 1
+# pairs a pitch (one, half a pitch from the regular ones, by default), of
+# PDN_DENSE_WIDTH, so that their supply bars meet straps at a finer pitch.
+# These straps are pins too.
 if { [info exists ::env(PDN_DENSE_MASTERS)] } {
+  set dense_width [expr { [info exists ::env(PDN_DENSE_WIDTH)] ? $::env(PDN_DENSE_WIDTH) : $strap_width }]
+  set split [expr { [info exists ::env(PDN_DENSE_SPLIT)] ? $::env(PDN_DENSE_SPLIT) : 2 }]
   set core_x0 [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
-  set pair [expr { 2 * $strap_width + 0.072 }]
+  set pair [expr { 2 * $dense_width + 0.072 }]
   set offsets {}
   foreach inst [[ord::get_db_block] getInsts] {
     if { [lsearch -exact $::env(PDN_DENSE_MASTERS) [[$inst getMaster] getName]] < 0 } {
@@ -28,16 +32,18 @@ if { [info exists ::env(PDN_DENSE_MASTERS)] } {
     }
     set x0 [ord::dbu_to_microns [[$inst getBBox] xMin]]
     set x1 [ord::dbu_to_microns [[$inst getBBox] xMax]]
-    for { set k 0 } { $core_x0 + 0.3 + ($k + 0.5) * $strap_pitch < $x1 } { incr k } {
-      set offset [format %.3f [expr { 0.3 + ($k + 0.5) * $strap_pitch }]]
-      set left [expr { $core_x0 + $offset - $strap_width / 2.0 }]
-      if { $left >= $x0 && $left + $pair <= $x1 && [lsearch -exact $offsets $offset] < 0 } {
-        lappend offsets $offset
+    for { set k 0 } { $core_x0 + 0.3 + $k * $strap_pitch < $x1 } { incr k } {
+      for { set j 1 } { $j < $split } { incr j } {
+        set offset [format %.3f [expr { 0.3 + ($k + double($j) / $split) * $strap_pitch }]]
+        set left [expr { $core_x0 + $offset - $dense_width / 2.0 }]
+        if { $left >= $x0 && $left + $pair <= $x1 && [lsearch -exact $offsets $offset] < 0 } {
+          lappend offsets $offset
+        }
       }
     }
   }
   foreach offset $offsets {
-    add_pdn_stripe -grid {core} -layer {M5} -width $strap_width -spacing {0.072} -pitch $strap_pitch \
+    add_pdn_stripe -grid {core} -layer {M5} -width $dense_width -spacing {0.072} -pitch $strap_pitch \
       -offset $offset -number_of_straps 1 -extend_to_boundary
   }
   puts "Dense strap pairs at core offsets: $offsets"

@@ -16,14 +16,19 @@ MARGIN = 1.08
 # M5 strap grid of each partition: pitch and the first strap's centre per net
 # (VSS at the offset, VDD one strap width and 0.072 um of spacing further)
 STRAPS = {
-    "morph_stage": (5.4, {"VSS": 1.38, "VDD": 1.38 + 0.216 + 0.072}),
+    "morph_stage": (5.4, {"VSS": 1.38, "VDD": 1.38 + 0.12 + 0.072}),
     "morph_tophat": (5.4, {"VSS": 1.38, "VDD": 1.38 + 0.12 + 0.072}),
 }
-# The stage's second strap pairs over its three register files (PDN_DENSE_MASTERS), half a pitch
-# from the regular ones: the files stand at x = 27.972, 207.846 and 267.786 um (flow/morph_stage/
-# macros.tcl), and flow/pdn_partition.tcl prints the core offsets 30.0, 208.2 and 267.6 um.
+# The stage's further strap pairs of 0.216 um over its three register files (PDN_DENSE_MASTERS,
+# PDN_DENSE_WIDTH, PDN_DENSE_SPLIT), at the core offsets that flow/pdn_partition.tcl prints; the
+# files stand at x = 27.972, 207.846 and 267.786 um (flow/morph_stage/macros.tcl).
+DENSE = {
+    "morph_stage": (0.216, [28.65, 30.0, 31.35, 208.2, 209.55, 212.25, 267.6, 268.95, 271.65]),
+}
 EXTRA = {
-    "morph_stage": {"VSS": [31.08, 209.28, 268.68], "VDD": [31.368, 209.568, 268.968]},
+    level: {"VSS": [round(MARGIN + offset, 3) for offset in offsets],
+            "VDD": [round(MARGIN + offset + width + 0.072, 3) for offset in offsets]}
+    for level, (width, offsets) in DENSE.items()
 }
 STACK_PITCH = 5.4
 STACK_FIRST = {"VSS": 3.896, "VDD": 1.196}
