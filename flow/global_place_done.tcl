@@ -13,4 +13,11 @@ if { $::env(CHANNEL_BUFFERS) } {
   source $::env(FLOW_DIR)/channel_buffers.tcl
 }
 
+# Cells in one bank channel on a net with pins in another move into the
+# strip; the legaliser places them
+if { $::env(CHANNEL_STRAYS) } {
+  source $::env(FLOW_DIR)/channel_strays.tcl
+  channel_strays
+}
+
 source $::env(FLOW_DIR)/scan_stitch.tcl

@@ -1,3 +1,14 @@
+# CHANNEL STRAYS
+# Cells that the tree and the repairs left in one bank channel on a net with
+# pins in another move into the strip (flow/channel_strays.tcl).
+if { $::env(CHANNEL_STRAYS) } {
+  source $::env(FLOW_DIR)/channel_strays.tcl
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  channel_strays_legal 4
+  check_placement
+}
+
 # LAYER ADJUSTMENT
 # After the tree the stage kept about 200 global-route overflows at 25% at the
 # mouths of the input banks' channels, where their pin nets meet the hold
