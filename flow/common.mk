@@ -57,6 +57,8 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/keepouts.tcl
 export CHANNEL_DENSITY ?= 10
 # Buffers that split nets loading banks in several pin channels
 export CHANNEL_BUFFERS ?= 0
+# Cells in a bank channel on nets with pins in another channel move into the strip
+export CHANNEL_STRAYS ?= 0
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_done.tcl
@@ -74,6 +76,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export CTS_SDC_FILE := $(SDC_FILE)
 # SRAM clock lead on the register tree at FF, in ps
 export SRAM_CLOCK_LEAD ?= 50
+# SRAM clock target: the registers' mean arrival (mean) or that of the registers that drive
+# each SRAM (fanin)
+export SRAM_CLOCK_REFERENCE ?= mean
+# Gated branch roots beside their clock gates (flow/cts_repair.tcl)
+export CTS_GATE_ROOTS ?= 0
 # Delay between a partition's clock port and its tree (flow/cts_repair.tcl), in ps at SS; none by default
 export CTS_ROOT_DELAY_PS ?= 0
 export CTS_ROOT_DELAY_CELL ?= BUFx4_ASAP7_75t_L

@@ -11,6 +11,86 @@ foreach pin $sram_clock_pins {
 }
 puts "SRAM clock pins held off the tree: [llength $sram_clock_pins]"
 
+# CLOCK GATE CLUSTERS
+# A register file built of flops has one gate an entry, and each entry's
+# bits spread over the whole file, so global placement puts every gate at
+# the same centroid: in the stage, 30 of a row's 32 forward-entry gates and
+# their branch roots stood in 5 x 4 um at (122, 8) um, where the global
+# router counted 208 wires on gcell edges of 17 to 21 tracks, and the
+# detailed router's last violations gathered. Gates closer than
+# CTS_GATE_SPREAD um to one another, in groups of six or more, go onto a
+# square grid of that pitch round their centroid (0 leaves them).
+if { [info exists ::env(CTS_GATE_SPREAD)] && $::env(CTS_GATE_SPREAD) > 0 } {
+  set pitch $::env(CTS_GATE_SPREAD)
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if { [string match ICG* [[$inst getMaster] getName]] && ![$inst isFixed] } {
+      lappend gates $inst
+    }
+  }
+  # Groups by single linkage within the pitch
+  set count [llength $gates]
+  for { set i 0 } { $i < $count } { incr i } { set group($i) $i }
+  proc gate_group_root { index } {
+    upvar group group
+    while { $group($index) != $index } { set index $group($index) }
+    return $index
+  }
+  set reach [expr { $pitch * $micron }]
+  for { set i 0 } { $i < $count } { incr i } {
+    lassign [[lindex $gates $i] getLocation] xi yi
+    for { set j [expr { $i + 1 }] } { $j < $count } { incr j } {
+      lassign [[lindex $gates $j] getLocation] xj yj
+      if { abs($xi - $xj) < $reach && abs($yi - $yj) < $reach } {
+        set a [gate_group_root $i]
+        set b [gate_group_root $j]
+        if { $a != $b } { set group($a) $b }
+      }
+    }
+  }
+  set members [dict create]
+  for { set i 0 } { $i < $count } { incr i } {
+    dict lappend members [gate_group_root $i] [lindex $gates $i]
+  }
+  set spread 0
+  set groups 0
+  dict for { root insts } $members {
+    set size [llength $insts]
+    if { $size < 6 } { continue }
+    incr groups
+    set sum_x 0
+    set sum_y 0
+    set ordered {}
+    foreach inst $insts {
+      lassign [$inst getLocation] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+      lappend ordered [list $y $x $inst]
+    }
+    set centre_x [expr { $sum_x / double($size) }]
+    set centre_y [expr { $sum_y / double($size) }]
+    set side [expr { int(ceil(sqrt($size))) }]
+    set index 0
+    foreach item [lsort -real -index 0 [lsort -real -index 1 $ordered]] {
+      set inst [lindex $item 2]
+      set column [expr { $index % $side }]
+      set row [expr { $index / $side }]
+      set x [expr { round($centre_x + ($column - ($side - 1) / 2.0) * $reach) }]
+      set y [expr { round($centre_y + ($row - ($side - 1) / 2.0) * $reach) }]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr index
+      incr spread
+    }
+  }
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  puts "Clock gates spread on a $pitch um grid: $spread in $groups groups"
+}
+
 # CLOCK GATES
 # The tree builder moves each clock gate to the root of its gated branch. In
 # the stage that took ten gates from the logic strip into the bank pin

@@ -46,6 +46,38 @@ if {$::env(SCAN_RESTITCH)} {
   estimate_parasitics -placement
 }
 
+# GATE OUTPUTS
+# The clock gates keep their placed locations (flow/cts_prepare.tcl), and the
+# tree builder puts each gated branch's root buffer among the branch's
+# registers, so the gate's weak output drove the wire between them: in the
+# stage's global route, chord 2's u_gate_buffer_b (ICGx1) drove 22.2 fF at
+# 348 ps of slew, 174 ps at SS, and its registers switched 311 ps after the
+# SRAM that they write. The root buffer moves beside its gate, so that it
+# drives that wire instead; the legaliser then finds it a site
+# (CTS_GATE_ROOTS = 1).
+set moved_roots 0
+foreach gate [expr {$::env(CTS_GATE_ROOTS) ? [get_cells -filter "ref_name =~ ICG*"] : {}}] {
+  set output [get_pins -of_objects $gate -filter "direction == output"]
+  set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+  if {[llength $loads] != 1} continue
+  set root [get_cells -of_objects $loads]
+  if {![string match clkbuf_* [get_name $root]]} continue
+  lassign [[sta::sta_to_db_inst $gate] getLocation] x y
+  set db_root [sta::sta_to_db_inst $root]
+  $db_root setLocation $x $y
+  $db_root setPlacementStatus PLACED
+  incr moved_roots
+}
+if {$moved_roots > 0} {
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  estimate_parasitics -placement
+}
+if {$::env(CTS_GATE_ROOTS)} {
+  puts "Gated branch roots moved beside their gates: $moved_roots"
+}
+
 # SRAM CLOCK PINS
 # Each SRAM gets a clock buffer of its own beside its clock pins, fed from the tree net of clk
 # whose driver makes the SRAM switch about 50 ps (at FF) ahead of the registers' mean arrival.
@@ -53,7 +85,30 @@ if {$::env(SCAN_RESTITCH)} {
 # early ones taken back through the 5% derate, the wire to the buffer adds 0.0017 ps per square
 # micron on M5 at FF and each of the two buffer stages 35 ps (as measured). Gated branches are
 # never used.
+# With SRAM_CLOCK_REFERENCE = fanin, each SRAM's target is the mean FF arrival of the registers
+# that drive its inputs, less the lead: in the stage, most of those sit behind clock gates and
+# switch up to 230 ps after the mean, which the SRAM's setup paid for.
 set target [expr {[mean_clock_arrival clk fast] - $::env(SRAM_CLOCK_LEAD)}]
+set latencies {}
+if {$::env(SRAM_CLOCK_REFERENCE) eq "fanin"} {
+  lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+  dict for {pin corners} $clock_pins {
+    if {[dict exists $corners fast]} {
+      dict set latencies [get_full_name $pin] [sta::time_sta_ui [dict get $corners fast]]
+    }
+  }
+}
+proc sram_target {sram target latencies} {
+  if {[dict size $latencies] == 0} { return $target }
+  set inputs [get_pins -of_objects $sram -filter "direction == input && !is_clock"]
+  set times {}
+  foreach start [get_fanin -to $inputs -flat -startpoints_only] {
+    set name [get_full_name $start]
+    if {[dict exists $latencies $name]} { lappend times [dict get $latencies $name] }
+  }
+  if {[llength $times] == 0} { return $target }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $::env(SRAM_CLOCK_LEAD)}]
+}
 set micron [[ord::get_db_block] getDbUnitsPerMicron]
 set drivers {}
 foreach buffer [get_cells {clkbuf_*_clk clkbuf_*_clk_regs}] {
@@ -70,11 +125,12 @@ foreach sram [get_cells -filter "ref_name =~ fake*"] {
   lassign [[sta::sta_to_db_pin [lindex $pins 0]] getAvgXY] found x y
   set x [expr {$x / double($micron)}]
   set y [expr {$y / double($micron)}]
+  set sram_target [sram_target $sram $target $latencies]
   set best {}
   foreach driver $drivers {
     lassign $driver output arrival driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    set cost [expr {abs($arrival + 0.0017 * $distance ** 2 + 2 * 35 - $target) + 0.3 * $distance}]
+    set cost [expr {abs($arrival + 0.0017 * $distance ** 2 + 2 * 35 - $sram_target) + 0.3 * $distance}]
     if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $output $arrival $distance] }
   }
   lassign $best cost output arrival distance
@@ -84,7 +140,7 @@ foreach sram [get_cells -filter "ref_name =~ fake*"] {
   lassign [[sta::sta_to_db_inst [get_cells -of_objects $output]] getLocation] driver_x driver_y
   lappend srams [list $pins $x $y [expr {$driver_x / double($micron)}] [expr {$driver_y / double($micron)}]]
   puts [format "SRAM clock %s from %s, driver at %.1f ps (FF), target %.1f, %.0f um away" \
-    [get_full_name $sram] [get_full_name $output] $arrival $target $distance]
+    [get_full_name $sram] [get_full_name $output] $arrival $sram_target $distance]
 }
 
 # The buffers go in once the new loads have parasitics. Each SRAM gets two:

@@ -8,18 +8,20 @@ export CORE_AREA := $(call partition_core,$(STAGE_CORE_WIDTH),$(STAGE_CORE_HEIGH
 export IO_CONSTRAINTS = $(FLOW_DIR)/morph_stage/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/morph_stage/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn_partition.tcl
-# M5 straps of 0.216 um every 5.4 um (0.12 um in the top-hat partition), with
-# a second pair between them over each register file. Those draw 6.7 mW each
-# on 6.1 x 16.8 um, and with 0.12 um straps every 5.4 um, fed every 10.8 um,
-# sign-off read 4.7% of static drop there. The own estimate of
-# flow/ir_estimate.tcl on the routed stage read 46.4 mV there with that grid,
-# and 8.0 mV with this one fed every 5.4 um (13.7 mV with 0.12 um straps).
-# Straps every 2.7 um everywhere read the same 8.0 mV, but their M2-to-M5
-# stacks took 12% of M3 and 14% of M5 from global routing, which then
-# overflowed.
-export PDN_STRAP_WIDTH = 0.216
+# M5 straps of 0.12 um every 5.4 um, as in the top-hat partition, and over
+# each register file three more pairs of 0.216 um, a quarter pitch apart.
+# The files draw 6.7 mW each on 6.1 x 16.8 um. The own estimate of
+# flow/ir_estimate.tcl (sources every 5.4 um along each strap) read at the
+# files: 46.4 mV with 0.12 um straps fed every 10.8 um (sign-off read 4.7%
+# of drop there), 8.0 mV with 0.216 um straps and one more pair over each
+# file, and 5.0 mV with this grid. The 0.216 um straps everywhere cost the
+# detailed router its convergence: 703 violations after pass 15 in 5 h 14
+# min, where the routed stage with 0.12 um straps had 4 after pass 12 in 2 h.
+export PDN_STRAP_WIDTH = 0.12
 export PDN_STRAP_PITCH = 5.4
 export PDN_DENSE_MASTERS = fakeregfile_32x46
+export PDN_DENSE_WIDTH = 0.216
+export PDN_DENSE_SPLIT = 4
 
 # PLACEMENT AND ROUTING
 export MIN_ROUTING_LAYER = M2
@@ -32,7 +34,12 @@ export PLACE_DENSITY ?= 0.62
 # global route to a gate 77 um away across two banks. Clusters of gates stay
 # within 50 um here.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
-  -macro_clustering_max_diameter 50
+  -macro_clustering_max_diameter 50 -apply_ndr none
+# Clock gates of the row-pass register files, one an entry, spread on a 3 um
+# grid (flow/cts_prepare.tcl); the gated branches' roots then have no
+# non-default rule, which took three tracks a wire where 30 of them met.
+export CTS_GATE_SPREAD = 3
+export CTS_GATE_ROOTS = 1
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_prepare.tcl
@@ -46,6 +53,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 export SKIP_ANTENNA_REPAIR = 1
 # Placement density under the banks' channel mouths, in percent
 export MOUTH_DENSITY ?= 35
+# No cell stays in a bank channel on a net with pins in another channel
+export CHANNEL_STRAYS = 1
 # Most of the stage's registers sit below clock gates, so the leaves of clk
 # drive gates, not registers, and the leaf balance would read the gates'
 # arrivals; it is left out here (four moves raised the mean by 7 ps).
