@@ -128,11 +128,12 @@ abstracts: $(addprefix abstract-,$(PARTITIONS))
 # Full build of every level from a clean checkout, then the sign-off
 # command on each level, the project's own checks and the gate-level
 # scan and reset simulations.
-# The stage's physical ECO (an incremental detailed route on its largest
-# database) has not yet run through; its routed database takes the Vt ECO only.
+# The stage's physical ECO (766 hold buffers, 168 slew buffers and 18 splits
+# in its session) was still in its incremental global route after 42
+# minutes, single-threaded, and was stopped: the stage's routed database
+# takes the Vt ECO only.
 ECO_ROUTE_PARTITIONS ?= morph_tophat
-# The hold trim times each candidate swap; on the stage, whose misses come
-# from its clock tree, it is left out.
+# The hold trim times each candidate swap; it has not run on the stage.
 TRIM_PARTITIONS ?= morph_tophat
 signoff:
 	$(MAKE) $(addprefix eco-,$(PARTITIONS))

@@ -795,9 +795,9 @@ for the return link. Flat timing at FF checks every link.
 Power grid
 ----------
 
-Partitions have M1 and M2 rails and M5 straps in VDD and VSS pairs every 5.4 um, 0.216 um wide
-in the stage, with a second pair between them over each register file, and 0.12 um wide in the
-top-hat partition. The straps join the macros' M4 supply bars where they cross them, and the
+Partitions have M1 and M2 rails and M5 straps in VDD and VSS pairs of 0.12 um every 5.4 um, and
+over each of the stage's register files three more pairs of 0.216 um, a quarter pitch apart. The
+straps join the macros' M4 supply bars where they cross them, and the
 rails through stacks of at most three cuts in a row. The straps are the power pins. The top has M8 straps of 0.8 um every 5.4 um
 and M9 straps of 1.6 um every 21.6 um, with via stacks down to every partition M5 strap that the
 M8 straps cross (arrays of at most four rows, so that the M6 and M7 pads of a stack stay within

@@ -67,6 +67,13 @@ hold trim, first round      ``morph_tophat``  routed, sign-off    +2.9      0   
 splits, second round, trim  ``morph_tophat``  routed, sign-off    +2.5      0          +7.5       0              0       1,864.5
 stage route again (s9)      ``morph_stage``   detailed route      --        --         --         0              703     --
 root delay 90 ps (trial)    ``morph_tophat``  tree+repair         +0.1      --         -41.4      --             --      --
+narrow grid, dense files    ``morph_stage``   global route        --        --         --         4,142 (stop)   --      --
+channel strays              ``morph_stage``   global route        --        --         --         1,411 (stop)   --      --
+gates spread, no NDR (s14)  ``morph_stage``   GR repair (GR)      -460.1    -34,512    -71.9      0              --      --
+gates spread, no NDR (s14)  ``morph_stage``   detailed route      --        --         --         0              0       --
+gated roots moved (s15m)    ``morph_stage``   GR repair (GR)      -356.7    -25,739    -54.8      0              --      --
+and fan-in SRAM clocks      ``morph_stage``   GR repair (GR)      -347.4    -26,719    -59.5      0              --      --
+Vt ECO (s14)                ``morph_stage``   routed, sign-off    -207.7    -2,134     -72.3      0              0       --
 ==========================  ================  ==================  ========  =========  =========  =============  ======  ===========
 
 Area is the flow's design area (cells and macros) after repair; for the first syntheses it is the

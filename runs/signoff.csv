@@ -1,19 +1,19 @@
 name,figure,value
 morph_stage,bench_cycles,11555
 morph_stage,bench_row_cycles,64
-morph_stage,cell_area_um2,11744.2
+morph_stage,cell_area_um2,11930.1
 morph_stage,core_area_um2,47469.8
 morph_stage,die_area_um2,48464.3
 morph_stage,excepted_endpoints,140
 morph_stage,exceptions,12
-morph_stage,hold_slack_ns,-0.141819
+morph_stage,hold_slack_ns,-0.072346
 morph_stage,max_delays_ns,0.888
 morph_stage,period_ns,0.888
-morph_stage,power_mw,105.186
-morph_stage,setup_slack_ns,-0.359094
+morph_stage,power_mw,106.178
+morph_stage,setup_slack_ns,-0.207648
 morph_stage,synth_cells,62501
 morph_stage,timed_endpoints,79122
-morph_stage,wire_length_um,763614
+morph_stage,wire_length_um,730853
 morph_top,bench_cycles,11555
 morph_top,bench_row_cycles,64
 morph_top,cell_area_um2,300.625

@@ -16,7 +16,9 @@ export PDN_TCL = $(FLOW_DIR)/pdn_partition.tcl
 # of drop there), 8.0 mV with 0.216 um straps and one more pair over each
 # file, and 5.0 mV with this grid. The 0.216 um straps everywhere cost the
 # detailed router its convergence: 703 violations after pass 15 in 5 h 14
-# min, where the routed stage with 0.12 um straps had 4 after pass 12 in 2 h.
+# min, where the routed stage with 0.12 um straps had 4 after pass 12 in 2 h;
+# this grid, with the channel strays and the spread clock gates below, routed
+# clean after pass 14 in 45 min on 10 threads.
 export PDN_STRAP_WIDTH = 0.12
 export PDN_STRAP_PITCH = 5.4
 export PDN_DENSE_MASTERS = fakeregfile_32x46
@@ -39,7 +41,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
 # grid (flow/cts_prepare.tcl); the gated branches' roots then have no
 # non-default rule, which took three tracks a wire where 30 of them met.
 export CTS_GATE_SPREAD = 3
-export CTS_GATE_ROOTS = 1
+# Gated roots beside their gates (CTS_GATE_ROOTS = 1) took the worst setup
+# at global route from -460.1 to -356.7 ps in a trial (flow's timer), which
+# has not been routed; the routed stage was built without them.
+export CTS_GATE_ROOTS = 0
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_prepare.tcl
