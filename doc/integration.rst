@@ -350,21 +350,19 @@ accepted:
 Open
 ----
 
-* The top-hat partition is routed to GDS and has had a whole sign-off run, which fails on
-  slack, clocks and electrical (see the run records). The stage's detailed routing had not
-  finished at this revision, so the top has been routed only on the stage's views from its tree
-  database and has no GDS and no sign-off run yet.
+* Every level is routed to GDS and has had a whole sign-off run. The top-hat partition passes. The
+  stage routes clean and passes ir, drc and lvs, and misses setup by 208 ps, hold by 72 ps and
+  the clock and signal slew limits at its gated clock branches. The top misses setup by 130 ps
+  on the return hop into the top-hat partition's ``ret_data`` and hold by 51 ps on the ring
+  output, and its last build was laid out on the stage's earlier abstract, whose straps have
+  since moved; it must be built again before its physical checks stand (see the run records).
 * No target writes the LEF and Liberty of ``morph_top`` itself yet.
-* Reset distribution, the scan ports and the return stations are fixed in the flow. On the
-  stage's tree views the top misses setup by 90 ps at global route on the return hop into the
-  top-hat partition's ``ret_data``.
 * After the tree the committed top SDC counts the stream budgets from the mean register arrival,
   which is the sign-off command's reference, and not from the pin. No script checks the
-  pin-referenced 463 ps yet. In the top-hat partition 68 of the 187 registers behind its ports
-  sit up to 68 ps after that mean, and the stream inputs miss hold by up to 87 ps at FF.
-* The H-tree reaches the taps in 300 to 346 ps at SS against the plan's 220 ps, so total insertion
-  will exceed 595 ps unless the partitions' own insertion falls.
+  pin-referenced 463 ps yet.
+* Insertion over both levels reaches 810 ps at SS against the 595 ps target, at the stage's
+  gated branches; the H-tree's tap spread is 15 ps at SS.
 * The top has 47.4 um of free height above the top-hat partition, which misses the target of at
   most 10 um for top channels. The block outline does not change with it.
-* Static IR drop and cell power are measured in the top-hat partition only (sign-off's ``ir`` and
-  ``power`` pass, 53.2 mW).
+* Cell power comes from sign-off's ``power`` check on each level (the stage 106.2 mW with its
+  macros); the sustained workload's own figure has not been computed.

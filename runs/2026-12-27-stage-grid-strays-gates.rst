@@ -96,5 +96,103 @@ fan-in target (``SRAM_CLOCK_REFERENCE = fanin``: each SRAM 50 ps ahead of the me
 the registers that drive it) gave targets from 167 to 235 ps against 205 ps for the mean at the
 tree, since the tree's estimate does not yet see the gated branches' routed wires; it changed
 little. In ``s15`` 177 of the 300 worst endpoints were extrema-bank write pins. Neither trial
-was routed in this session; ``s15``'s detailed route was stopped in pass 1 to give the machine
-to the routed build's ECO and the top.
+was routed in this session: ``s15``'s detailed route was started twice and stopped both times
+after its first pass (37,240 violations) to give the machine to the routed build's ECO, the
+top and their sign-off runs.
+
+Routed stage: ECO and sign-off
+------------------------------
+
+The Vt ECO (``make eco-morph_stage``) swapped 713 cells on ``s14``'s routed database, and finish
+and the views followed. ``signoff run`` on it (both modes, extracted parasitics)::
+
+    SIGNOFF OPEN morph_stage (not signed off): 24 passed; open: slack, clocks, electrical
+    PASS  ir     drop/VDD 0.80614 % (at most 1), 5.64 mV at sram_clock10825 (265.086, 22.95)
+                 drop/VSS 0.95386 % (at most 1), 6.68 mV at sram_clock10833 (221.454, 158.76)
+    PASS  routing, drc, lvs, gatesim, mutants, bench, power, rtl
+    fail setup/func/SS: -0.20765 ns, u_column_pass.g_chord[2].u_chord.buffer_b[122]$_DFF_P_/QN to
+         u_column_pass.g_chord[2].u_chord.u_extrema.g_bank[1].u_sram.u_macro/wd_in[123];
+         41 of 39489 endpoints miss, by 2.134 ns in all
+    fail hold/func/SS: -0.058366 ns, ...g_chord[1]...u_extrema.g_bank[0]...rd_out[116] to
+         ...g_chord[1].u_chord.back_even[116]$_DFF_P_/D; 458 of 39486 endpoints miss
+    fail hold/func/FF: -0.072346 ns, scan_in[0] to g_row[0].u_row_pass.forward_data[9]$_DFFE_PP_/SI;
+         105 of 39486 endpoints miss
+    fail slew/func/TT (clocks): 283.24 ps (at most 60), ...g_chord[2].u_chord.buffer_b[54]$_DFF_P_/CLK;
+         86 of 18883 pins over
+    fail slew/func/SS (electrical): 8 pins over; worst clkbuf_0_...g_chord[0].u_chord.back_clock/A
+         0.418 ns, ...u_gate_back.u_icg/GCLK 0.4052 ns (at most 0.32)
+
+Against the stage's run of ``2026-12-26-stage-and-top-routed.rst``: setup -207.7 against -359.1
+ps (41 endpoints against 214), hold -72.3 against -141.8 ps at FF, clock slew 283.2 against
+335.8 ps, signal slew 0.418 against 1.33 ns (8 pins against 749), static drop 0.95% against
+4.74%, router violations 0 against 4. The worst setup path, from sign-off's report::
+
+    clkbuf_leaf_22_clk/Y                                   0.1448
+    ...u_gate_buffer_b.u_icg/GCLK (ICGx1)  22.96 fF 0.3642 0.1718  0.3166
+    clkbuf_0_...buffer_b_clock/Y ... clkbuf_4_13__f_...    0.0918 ... 0.4970
+    ...buffer_b[122]$_DFF_P_/CLK                           0.1742  0.0575  0.5545
+    ... six MAJx2, NAND2x2, AOI21x1, BUFx2                                 1.2525 arrival
+    SRAM clk via sram_clock_tap10838, sram_clock10837                      1.1026
+    slack                                                                 -0.2076
+
+The data path takes 698 ps; the launch clock arrives 340 ps after the SRAM's, 172 ps of it in
+the ICGx1 that drives 23 fF. The hold misses at SS come from the same branches: the read data of
+an extrema bank reaches ``back_even`` registers behind ``u_gate_back`` before their late clock.
+The gated roots beside their gates and the SRAM clocks from their fan-in registers (the ``s15``
+trial above) act on both.
+
+The physical ECO (``make eco-route-morph_stage``: repair_design 168 buffers on 156 nets, 18
+splits, setup repair to -45.5 ps and 766 hold buffers to -22.9 ps in its two-corner session)
+removed the wires of 6,868 nets and was still in ``global_route -end_incremental``, on one
+thread, after 42 minutes; it was stopped, and the database above is the Vt ECO's.
+
+Own checks and gate-level simulations on the routed levels (``make own-checks``, ``make
+scan-shift reset-xprop``; the top on this stage's views, see below):
+
+::
+
+    PASS scan shift morph_stage: 2 of 2 chains flushed; PASS reset xprop morph_stage
+    PASS scan shift morph_top: 12 of 12 chains flushed; PASS reset xprop morph_top
+    PASS scan shift morph_tophat: 2 of 2 chains flushed; PASS reset xprop morph_tophat
+    FAIL flat_setup_ss_func -207.8ps; PASS flat_setup_ss_shift 307.0ps
+    FAIL flat_hold_ss_func -58.4ps; FAIL flat_hold_ss_shift -41.5ps (m_axis_tuser[1])
+    PASS flat_setup_ff_func 77.4ps; PASS flat_setup_ff_shift 506.2ps
+    FAIL flat_hold_ff_func -52.0ps; FAIL flat_hold_ff_shift -52.0ps (ring_out_data[25])
+    PASS tap_spread_ss 15.3ps; PASS tap_spread_ff 13.6ps
+    FAIL insertion_ss 809.8ps; PASS insertion_ff 536.5ps
+    FAIL skew_ss 373.2ps; FAIL skew_ff 237.0ps (u_tophat/u_output.buffer[1][30] to
+         u_stage0/...g_chord[2].u_chord.buffer_b[54])
+    PASS hold_buffers: stage 1.71%, top-hat 1.88%, top 4.71%
+    PASS slvt: stage 12.97%, top-hat 11.81%; FAIL slvt_morph_top 47.99%
+    PASS floorplan: stage 55.7%, top-hat 49.7%, top 0 misses
+
+The top on the new stage
+------------------------
+
+The top was built again from its floorplan on ``s14``'s views and the top-hat partition's
+signed-off views, routed, and taken through its Vt ECO, physical ECO, hold trim and finish. Its
+floorplan started from the top's synthesis database of the earlier session, and that database
+holds the partitions' LEF masters as they were read then: the top was laid out against the
+stage's earlier abstract, with 0.216 um straps (VDD at x = 104.160 to 104.376 um where the
+stage now has 0.12 um at 104.112 to 104.232 um). Its timing read the new Liberty views, which
+are not kept in the database. Sign-off (``signoff run``, both modes, extracted parasitics; drc
+and levels were still running when this was written, see below)::
+
+    fail setup/func/SS: -0.12978 ns, u_return_station1.dn_data[3]$_DFF_P_/QN to
+         u_tophat/ret_data[3]; 73 of 698 endpoints miss, by 5.725 ns in all
+    fail hold/func/FF: -0.050463 ns, u_stage3/ring_out_data[25] to ring_out_data[25]$_SDFF_PN0_/D;
+         16 of 696 endpoints miss
+    fail output_hold/func/FF: -0.005608 ns, u_stage2/scan_out[1] to scan_out[9]
+    fail lef/morph_stage (macros): 2 differences from the LEF that the layout was made with: pin
+         VSS, pin VDD
+    fail shorts (lvs): 1 shorts: VDD to ring_data[114] to ring_data[18] to ring_data[50]
+    PASS electrical, clocks, ir, routing, gatesim, equiv, bench, mutants, power
+
+The ``macros`` and ``lvs`` failures follow from the stale abstract: the top's via stacks stand
+on the stage's old strap positions. ``make`` builds the top's synthesis database after the
+partitions' views, so a clean build does not meet this; the top must be built again from its
+synthesis step on the new views. Electrical and clock slew now pass at the top (0.36 ns and
+219.6 ps before), and ir too. The worst setup path starts in the top's register cluster, which
+follows the partitions' mean insertion through twelve BUFx4 delay cells (0.3032 to 0.6130 ns
+at SS), and ends at the top-hat partition's input, whose own tree is the shortest: the return
+stations that feed it could take their clock from an earlier point of that chain.

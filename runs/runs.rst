@@ -74,6 +74,7 @@ gates spread, no NDR (s14)  ``morph_stage``   detailed route      --        --  
 gated roots moved (s15m)    ``morph_stage``   GR repair (GR)      -356.7    -25,739    -54.8      0              --      --
 and fan-in SRAM clocks      ``morph_stage``   GR repair (GR)      -347.4    -26,719    -59.5      0              --      --
 Vt ECO (s14)                ``morph_stage``   routed, sign-off    -207.7    -2,134     -72.3      0              0       --
+top on s14, old abstract    ``morph_top``     routed, sign-off    -129.8    -5,725     -50.5      0              0       --
 ==========================  ================  ==================  ========  =========  =========  =============  ======  ===========
 
 Area is the flow's design area (cells and macros) after repair; for the first syntheses it is the
@@ -114,6 +115,10 @@ Records:
   Vt swap one corner a session, ECO splits of long nets and far clock sinks, the top-hat
   partition signed off (SIGNOFF PASS), the stage's detailed route run again, the top-hat
   partition's short tree against the top's cluster and a root-delay trial
+* ``2026-12-27-stage-grid-strays-gates.rst``: the stage's narrow grid with dense pairs over its
+  register files, cells kept out of other banks' channels, its row-pass clock gates spread, its
+  clean detailed route and sign-off, the gated-root and fan-in SRAM clock trials, and the top
+  built again on it
 
 Pictures of the placed levels: ``morph_stage_placed.png``, ``morph_tophat_placed.png``,
 ``morph_top_placed.png``; of the routed levels: ``morph_tophat_routed.png``,
