@@ -175,8 +175,7 @@ floorplan started from the top's synthesis database of the earlier session, and 
 holds the partitions' LEF masters as they were read then: the top was laid out against the
 stage's earlier abstract, with 0.216 um straps (VDD at x = 104.160 to 104.376 um where the
 stage now has 0.12 um at 104.112 to 104.232 um). Its timing read the new Liberty views, which
-are not kept in the database. Sign-off (``signoff run``, both modes, extracted parasitics; drc
-and levels were still running when this was written, see below)::
+are not kept in the database. Sign-off (``signoff run``, both modes, extracted parasitics)::
 
     fail setup/func/SS: -0.12978 ns, u_return_station1.dn_data[3]$_DFF_P_/QN to
          u_tophat/ret_data[3]; 73 of 698 endpoints miss, by 5.725 ns in all
@@ -186,10 +185,24 @@ and levels were still running when this was written, see below)::
     fail lef/morph_stage (macros): 2 differences from the LEF that the layout was made with: pin
          VSS, pin VDD
     fail shorts (lvs): 1 shorts: VDD to ring_data[114] to ring_data[18] to ring_data[50]
-    PASS electrical, clocks, ir, routing, gatesim, equiv, bench, mutants, power
+    fail rule/M5.AUX.3 (drc): 7715 of 'M5 may not bend' at (243.48, 29.68) in morph_top ...
+    fail rule/M5.W.3: 176 at (329.86, 170.08) ...; rule/M4.W.3: 261 at (1447.16, 17.18) ...;
+         rule/M5.S.2: 8; the deck ran on 570 of the die's 2850 windows
+    fail morph_stage (levels): build/signoff/morph_stage/report.json says OPEN
+    PASS electrical, clocks, ir (1.46% on VDD, 1.39% on VSS), routing, gatesim, equiv, bench,
+         mutants, power
+    SIGNOFF FAIL morph_top (not signed off): 21 passed
+
+Sign-off also failed ``ir``, ``clocks`` and ``electrical`` on their pending rows alone ("nothing
+fails under the pending row"), which were removed from ``signoff/pending`` after the run had
+read them.
 
 The ``macros`` and ``lvs`` failures follow from the stale abstract: the top's via stacks stand
-on the stage's old strap positions. ``make`` builds the top's synthesis database after the
+on the stage's old strap positions. The first M5 bend lies at x = 243.48 um, 1.32 um into stage
+0 (placed at x = 242.16 um), which is the left edge of the stage's first strap (0.12 um centred
+at 1.38 um, where the old one was 0.216 um wide), and the M5 width markers lie at a strap's
+upper end; the M4 width markers over stage 3's third register file have not been read. The
+M6.W.2 markers of the earlier run (2,110) are gone with the four-row stacks. ``make`` builds the top's synthesis database after the
 partitions' views, so a clean build does not meet this; the top must be built again from its
 synthesis step on the new views. Electrical and clock slew now pass at the top (0.36 ns and
 219.6 ps before), and ir too. The worst setup path starts in the top's register cluster, which
