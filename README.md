@@ -11,48 +11,48 @@ boundary for the whole engine.
 ![routed top-hat partition](runs/morph_tophat_routed.png)
 
 The design is not signed off. Every level is routed to GDS and has had a whole `signoff run` in
-both modes. The top-hat partition is signed off (`SIGNOFF PASS morph_tophat`, 27 checks): a hold
-trim by Vt swap, judged one corner a session as sign-off times it, closed its setup, and buffer
-splits in the physical ECO closed its clock and signal slew (`runs/2026-12-26-hold-trim.rst`).
-The stage (22 pass; routing, ir, slack, clocks and electrical open) and the top (23 pass; ir,
-drc, slack, clocks, electrical and levels open) still stand at their runs of
-`runs/2026-12-26-stage-and-top-routed.rst`. The stage's new build, with the register-file grid,
-the clock-gate fixes and slew repair after global route, reads -163.5 ps of setup at global
-route; its detailed route, run again on 12 threads, went down slowly in the middle of the
-stage, where 213 nets join two bank pin channels, and ended its last pass (15) with 703
-violations after 5 h 14 min. Its mend, ECO, finish and sign-off have not run, and the top waits
-for it.
+both modes. The top-hat partition is signed off (`SIGNOFF PASS morph_tophat`, 27 checks:
+`runs/2026-12-26-hold-trim.rst`). The stage was built again from its floorplan with a narrower
+grid, its cells kept out of other banks' channels and its row-pass clock gates spread
+(`runs/2026-12-27-stage-grid-strays-gates.rst`): its detailed route ended clean in 45 minutes
+(against 703 violations after 5 h 14 min before), and its sign-off passes routing, ir (0.95%),
+drc and 21 other checks, with slack (-207.7 ps setup, -72.3 ps hold), clock slew and signal slew
+open. The top was built again on that stage's views: its electrical, clock-slew and ir checks
+now pass (static drop 1.46%), its setup misses by 129.8 ps at the top-hat partition's inputs and
+its hold by 50.5 ps at FF, and its floorplan came from a synthesis database that still held the
+stage's earlier abstract, so its via stacks stand on the stage's old straps (`macros` and `lvs`
+fail on that; the top must be built again from its synthesis step). Its `drc` reads M5 bends and
+widths at the edges of the stage's straps, for the same reason, and 261 M4 width markers over
+stage 3's third register file; the earlier M6 width markers are gone.
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/2026-12-26-stage-and-top-routed.rst` (the stage
-routed with the flow of commit 90ec5ea and `DETAILED_ROUTE_END_ITERATION = 15`, its ECO, finish
-and views and the top's tree, routing, ECO and finish with the flow of d4d076e, and `signoff run`
-with the configurations of 31806ae) and, for the top-hat partition, in
-`runs/2026-12-26-hold-trim.rst` (built from its floorplan with the flow of ad92d28, its second
-ECO round, trim, finish and views with the flow of f2a0330, and `signoff run` with the
+Figures come from the runs recorded in `runs/2026-12-27-stage-grid-strays-gates.rst` (the stage
+built from its floorplan, routed, Vt ECO, finish and views, and the top built from its floorplan
+on those views, with the flow of commit ff4360c; `signoff run` with the configurations of
+ff4360c; own checks and gate-level simulations on those levels) and, for the top-hat partition,
+in `runs/2026-12-26-hold-trim.rst` (built from its floorplan with the flow of ad92d28, its
+second ECO round, trim, finish and views with the flow of f2a0330, and `signoff run` with the
 configurations of d763985). Routed figures are sign-off's (`signoff run`, extracted parasitics)
 or the project's own checks (`make own-checks`, flat timing on each level's final netlist and
-SPEF); the flat timing and clock-tree figures of the own checks come from the levels of
-`runs/2026-12-26-stage-and-top-routed.rst`, with the top-hat partition's earlier build, and the
-top-hat partition's cell-mix and floorplan checks from its signed-off build. Estimates are named
-as such. The figures in this README come from the runs recorded up to commit b9795a0.
+SPEF). Estimates are named as such. The figures in this README come from the runs recorded up to
+commit 0eb87c4.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C | 1.125 GHz (888 ps) | top-hat met (+2.5 ps); stage -359.1 ps (214 endpoints); top -107.5 ps (19 endpoints, stage 3 into the register cluster); flat over both levels -359.1 ps (earlier top-hat build) | top-hat `runs/2026-12-26-hold-trim.rst`; others `runs/2026-12-26-stage-and-top-routed.rst` |
-| hold | met at every corner | top-hat met (+7.5 ps at FF); stage -141.8 ps (936 endpoints); top -61.4 ps (13, scan inputs into stage 3); flat -141.3 ps at FF (earlier top-hat build) | top-hat `runs/2026-12-26-hold-trim.rst`; others `runs/2026-12-26-stage-and-top-routed.rst` |
+| main clock at SS, 0.63 V, 100 C | 1.125 GHz (888 ps) | top-hat met (+2.5 ps); stage -207.7 ps (41 endpoints, chord 2's delay buffer into its extrema bank); top -129.8 ps (73 endpoints, return station 1 into the top-hat partition's ret_data); flat over both levels -207.8 ps | top-hat `runs/2026-12-26-hold-trim.rst`; others `runs/2026-12-27-stage-grid-strays-gates.rst` |
+| hold | met at every corner | top-hat met (+7.5 ps at FF); stage -72.3 ps at FF (105 endpoints) and -58.4 ps at SS (458); top -50.5 ps at FF (16, stage 3's ring output into the top's ring register); flat -58.4 ps at SS, -52.0 ps at FF | top-hat `runs/2026-12-26-hold-trim.rst`; others `runs/2026-12-27-stage-grid-strays-gates.rst` |
 | throughput | 4 pixels a cycle, 64 cycles a row | 64.00 cycles a row | sign-off `bench` at every level |
-| ring clock, modes | 250 MHz asynchronous; func and shift (200 MHz) | constrained in both modes at every level; sign-off's `sdc`, `constrained` and `crossings` pass at every level | `runs/2026-12-26-stage-and-top-routed.rst` |
-| stream and ring port budgets | 400 ps; 1.6 ns | in the SDCs; sign-off's port skew passes at every level | `runs/2026-12-26-stage-and-top-routed.rst` |
-| H-tree tap spread | 30 ps | 35.0 ps at SS, 27.4 ps at FF (own check, routed) | `runs/2026-12-26-stage-and-top-routed.rst` |
-| insertion, skew | 595 ps; 100 ps over both levels | insertion 894.3 ps at SS, 693.4 ps at FF; skew 426.9 ps at SS, 370.1 ps at FF (own checks, routed) | `runs/2026-12-26-stage-and-top-routed.rst` |
-| hold buffers | under 10% of cell area | top-hat 1.88%, stage 1.39%, top 4.49% | `make own-checks`: top-hat `runs/2026-12-26-hold-trim.rst`, others `runs/2026-12-26-stage-and-top-routed.rst` |
-| SLVT cells | at most 28% a level | top-hat 11.81%, stage 13.36%, top 43.86% (miss) | `make own-checks`: top-hat `runs/2026-12-26-hold-trim.rst`, others `runs/2026-12-26-stage-and-top-routed.rst` |
-| utilisation | 53% in both partitions | stage 55.3%; top-hat 49.7% (widened for routing) | `make own-checks`: top-hat `runs/2026-12-26-hold-trim.rst`, others `runs/2026-12-26-stage-and-top-routed.rst` |
+| ring clock, modes | 250 MHz asynchronous; func and shift (200 MHz) | constrained in both modes at every level; sign-off's `sdc`, `constrained` and `crossings` pass at every level | `runs/2026-12-27-stage-grid-strays-gates.rst` |
+| stream and ring port budgets | 400 ps; 1.6 ns | in the SDCs; sign-off's port skew passes at every level | `runs/2026-12-27-stage-grid-strays-gates.rst` |
+| H-tree tap spread | 30 ps | 15.3 ps at SS, 13.6 ps at FF (own check, routed) | `runs/2026-12-27-stage-grid-strays-gates.rst` |
+| insertion, skew | 595 ps; 100 ps over both levels | insertion 809.8 ps at SS (miss), 536.5 ps at FF; skew 373.2 ps at SS, 237.0 ps at FF (misses; own checks, routed) | `runs/2026-12-27-stage-grid-strays-gates.rst` |
+| hold buffers | under 10% of cell area | top-hat 1.88%, stage 1.71%, top 4.71% | `make own-checks`, `runs/2026-12-27-stage-grid-strays-gates.rst` |
+| SLVT cells | at most 28% a level | top-hat 11.81%, stage 12.97%, top 47.99% (miss) | `make own-checks`, `runs/2026-12-27-stage-grid-strays-gates.rst` |
+| utilisation | 53% in both partitions | stage 55.7%; top-hat 49.7% (widened for routing) | `make own-checks`, `runs/2026-12-27-stage-grid-strays-gates.rst` |
 | top channels | at most 10 um | 9.984 um between partitions; 47.4 um free above the top-hat | `doc/spec.rst` |
-| routing layers | partitions M1-M5, top to M7, M8/M9 power | top-hat and top routed clean (sign-off `routing` and `lvs` pass at both; `drc` passes in the partitions and fails at the top); stage 4 router violations at one bank corner | top-hat `runs/2026-12-26-hold-trim.rst`; others `runs/2026-12-26-stage-and-top-routed.rst` |
-| static IR drop | 3% per rail (1% partitions, 2% top) | top-hat passes; stage 4.74% VDD, 3.82% VSS; top 2.18% VDD | top-hat `runs/2026-12-26-hold-trim.rst`; others `runs/2026-12-26-stage-and-top-routed.rst` |
+| routing layers | partitions M1-M5, top to M7, M8/M9 power | every level routed clean (sign-off `routing` passes at every level; `drc` passes in both partitions; the top's `lvs` finds one short where its via stacks stand on the stage's old straps) | top-hat `runs/2026-12-26-hold-trim.rst`; others `runs/2026-12-27-stage-grid-strays-gates.rst` |
+| static IR drop | 3% per rail (1% partitions, 2% top) | top-hat passes; stage 0.81% VDD, 0.95% VSS; top 1.46% VDD, 1.39% VSS (top laid out on the stage's earlier abstract) | top-hat `runs/2026-12-26-hold-trim.rst`; others `runs/2026-12-27-stage-grid-strays-gates.rst` |
 | size | about 124,000 cells, 72 SRAMs | 260,600 cells at first synthesis, 60 SRAMs (`CHORDS = 3`) | `runs/2026-12-25-first-synthesis.rst` |
 
 ## What is closed and open
@@ -75,59 +75,55 @@ Closed:
   database, a hold trim by Vt swap judged one corner a session (`make trim-LEVEL`), the final
   stage and the partitions' LEF and Liberty (slow, typical, fast, one corner a session)
 - every level routed to GDS with a whole `signoff run` in both modes, recorded in `runs/`, with
-  `gatesim`, `lvs`, `equiv`, `mutants` and `bench` passing at every level and `drc` in both
+  `gatesim`, `equiv`, `mutants` and `bench` passing at every level and `lvs` and `drc` in both
   partitions; on the final netlists every scan chain flushes and no control output is unknown
   after reset (`make scan-shift reset-xprop`)
 - the top-hat partition: `SIGNOFF PASS morph_tophat` (27 checks, both modes, extracted
   parasitics): setup +2.5 ps at SS, hold +7.5 ps at FF, clock slew 23.7 ps at TT, signal slew
   0.298 ns at SS. Its database took two physical ECO rounds, each followed by a hold trim;
   `make signoff` runs one round and one trim, and has not been run from a clean checkout
+- the stage's routing and static drop: its detailed route ends clean (0 violations after pass
+  14, 45 min on 10 threads), and sign-off's `routing`, `drc` and `ir` pass (0.81% on VDD, 0.95%
+  on VSS, against 1%), with 0.12 um straps and three 0.216 um pairs a pitch over each register
+  file, no cell left in one bank channel on a net with pins in another, and the row-pass clock
+  gates spread (`runs/2026-12-27-stage-grid-strays-gates.rst`)
 - the project's own sign-off scripts (`checks/`, `checks/sim/`), each seen failing on a spoilt
   input, run by `make signoff` after the sign-off command, and run here on the routed levels
-  (`make own-checks`: 11 pass, 12 fail, listed in the run record)
+  (`make own-checks`: 11 pass, 12 fail, listed in the run record; every scan chain flushes and no
+  control output is unknown after reset at every level)
 
 Open (each sign-off miss stands in `signoff/pending` with its figure):
-- the stage's timing: -359.1 ps of setup and -141.8 ps of hold routed. The tree builder moved ten
-  clock gates into the bank channels, and their leaves reached round the banks; the gates now keep
-  their places, gate clusters stay within 50 um, and each SRAM clock has a buffer at its pin and
-  one at its driver. The new build reads -163.5 ps of setup and -82.6 ps of hold at global route
-  (flow's timer) after slew repair there (`flow/grt_repair.tcl`: 1,267 buffers for 612 slew
-  misses). Its worst setup path still ends at an SRAM whose clock leads the gated register that
-  drives it by 230 ps, where the flow places SRAM clocks 50 ps ahead of the mean register; the
-  stage's physical ECO on routed parasitics has not yet run
-- the stage's routing: the routed run left 4 router violations at input bank 2's pin-edge corner.
-  The new build's detailed route (12 threads), run again from its global route, stood at 2,544
-  violations after pass 5 and 703 after pass 15, 5 h 14 min in all (57,341, 14,332, 12,330,
-  4,273, 2,987 after passes 0 to 4, against 47,435, 8,167, 6,033, 992 and 461 on the routed
-  run's grid); shorts on M2 and M3 are most of them. Its violations lie under input banks 1 and
-  2 and at the partition's lower edge beneath them. The mend stage had not ended when the
-  session did. With the three-cut rail stacks that were to ease it, the global router counts 43,786 more
-  M3 tracks and 1,574 fewer M4 tracks, and the stage's rebuild from its floorplan with them
-  overflowed in global route over input banks 1 and 2 (77 minutes, then -1,028 ps of setup): 213
-  nets join two pin channels there, most of them read data from the input banks into muxes that
-  stand in another bank's channel. The routing database was made by rebuilding the grid after
-  the six-cut build's global route (`flow/regrid.tcl`), which `make` alone does not reproduce
-- static IR drop in the stage (4.74%) and at the top (2.18%): each stage register file draws
-  6.7 mW, and the first one's supply bars met one VDD strap. The new build has 0.216 um straps
-  with a second pair over each file and via stacks every 5.4 um (an own estimate, not sign-off,
-  read 8.0 mV at the files against 46.4 mV)
-- the top's `drc`: M6 wider than 640 nm (2,110 markers, where the M5-to-M8 via stacks met the
-  1.6 um M8 straps), the H-tree's double width on M6 and M7 (an even multiple of the minimum,
-  which the deck forbids) and 2 markers inside stage 3, at the stage's own router violations. The
-  new build has four-row stacks and trunks at three times the minimum width; a read of its routed
-  database found no grid M6 shape over 640 nm. And `levels`, which follows the partitions' runs
-- the top's setup (-107.5 ps) and hold (-61.4 ps, scan inputs into stage 3), its ring_clk
-  register clock slew (219.6 ps on 64 pins: leaves stood up to 188 um from their registers, and
-  the flow now moves them) and one pin of signal slew, with `scan_out[0]` unbuffered (now
-  buffered); its SLVT share (43.86%) from the Vt ECO on a small cell count
-- insertion (894.3 ps) and skew (426.9 ps) over both levels, and the H-tree tap spread at SS
-  (35.0 ps)
+- the stage's timing: setup -207.7 ps at SS (41 endpoints), hold -72.3 ps at FF and -58.4 ps at
+  SS. The worst setup path writes chord 2's extrema bank from a register behind a clock gate
+  (ICGx1) that drives the wire to its branch's root: 172 ps in the gate, and the launch clock
+  arrives 340 ps after the SRAM's; the data path alone takes 698 ps. The hold misses at SS are
+  the other side of the same skew (an extrema bank's read data into registers behind
+  `u_gate_back`). A trial with the gated roots beside their gates (`CTS_GATE_ROOTS`) and SRAM
+  clocks set from their fan-in registers (`SRAM_CLOCK_REFERENCE = fanin`) took the worst setup
+  at global route from -460.1 to -347.4 ps (flow's timer); its detailed route was stopped
+  twice to give the machine to the runs above, and has not been routed
+- the stage's clock slew (283.2 ps at TT on 86 register clock pins behind that gate) and signal
+  slew (0.418 ns on 8 pins, the gated branches' root nets). The physical ECO that repairs them
+  (slew repair, splits of far clock sinks, 766 hold buffers in its session) stalled in its
+  incremental global route on the stage, one thread, after 42 minutes, and was stopped; its
+  routed database takes the Vt ECO only
+- the top: built on the stage's earlier abstract (above), so `macros` (VDD and VSS pins differ
+  from the stage's LEF) and `lvs` (one short, VDD to ring_data[114], [18] and [50]) fail; its
+  setup (-129.8 ps at SS on 73 endpoints, return station 1 into the top-hat partition's
+  ret_data) and hold (-50.5 ps at FF, stage 3's ring output into the top's ring register; 5.6 ps
+  on one scan output); `drc` (7,715 M5 bends, 176 M5 and 261 M4 widths, 8 M5 spacings) and
+  `levels`, which follows the stage's open run; its SLVT share (47.99%) from the Vt ECO on a
+  small cell count
+- insertion (809.8 ps at SS against 595) and skew (373.2 ps at SS, 237.0 ps at FF, against 100)
+  over both levels, both at the stage's gated branch above; the H-tree tap spread now passes
+  (15.3 ps at SS)
 - the top-hat partition's tree is about 107 ps shorter at SS than the stage's (clock-tree paths
-  in the views, 226.1 against 333.2 ps), so its registers switch before the top's register
-  cluster, which follows the partitions' mean insertion and gives the top's port budgets their
-  reference: a dry run of the top's new ECO steps read -33 to -48 ps of setup at the top-hat
-  partition's stream inputs (flow's timer). `CTS_ROOT_DELAY_PS` adds delay at a partition's
-  tree root; a trial (90 ps asked, 100 ps added) went only as far as the tree
+  in the views, 226.1 against 333.2 ps, from the stage's earlier build), so its registers switch
+  before the top's register cluster, which follows the partitions' mean insertion through a
+  chain of delay buffers: the top's worst setup path runs from that cluster's return station
+  into the top-hat partition. `CTS_ROOT_DELAY_PS` adds delay at a partition's tree root; a
+  trial (90 ps asked, 100 ps added) went only as far as the tree. Clocking the return stations
+  that feed the top-hat partition from an earlier point of the cluster's chain is the other way
 - the top-hat partition's utilisation is 49.7% against 53%, and the area above it (47.4 um) misses
   the 10 um channel target
 - the engine is about twice the planned cell count even at the smallest accepted `CHORDS`
@@ -148,8 +144,8 @@ and `signoff run --early` at every level, and ends with `N passed, N failed`.
 partition's physical ECO, the hold trim on the top-hat partition and the top, finish, the
 partitions' views, then the top), runs `signoff run` on each level, the project's own checks
 (`make own-checks`) and the gate-level scan and reset simulations (`make scan-shift reset-xprop`).
-It takes several hours: the stage's detailed routing took two hours on 12 threads with the earlier
-grid, and 5 h 14 min (to pass 15, before its mend) with the current one.
+It takes several hours: the stage's detailed routing took 45 minutes on 10 threads, and each
+level's sign-off run from half an hour (the stage) to over an hour (the top).
 
 Other targets: `make synth-LEVEL`, `make place-LEVEL`, `make cts-LEVEL`, `make route-LEVEL`,
 `make eco-LEVEL`, `make eco-route-LEVEL`, `make trim-LEVEL`, `make finish-LEVEL`, `make repair-LEVEL`, `make abstract-LEVEL`,
