@@ -17,7 +17,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(DONT_USE)' \
 	PARTITION_BUILD=$(BUILD)
 
-results = $(BUILD)/$(1)/results/asap7/$(1)/base
+results = $(BUILD)/$(1)/results/asap7/$(1)/$(or $(FLOW_VARIANT),base)
 
 .PHONY: all synth floorplan place signoff clean $(LEVELS)
 all: place
@@ -33,7 +33,7 @@ place:     $(addprefix place-,$(LEVELS))
 STAGES := synth floorplan place cts route finish
 
 define level_rules
-.PHONY: $(addsuffix -$(1),$(STAGES)) repair-$(1) eco-$(1) eco-route-$(1) trim-$(1) clean-$(1) abstract-$(1) check-floorplan-$(1) layout-$(1)
+.PHONY: $(addsuffix -$(1),$(STAGES)) repair-$(1) eco-$(1) eco-route-$(1) trim-$(1) vt-recover-$(1) clean-$(1) abstract-$(1) check-floorplan-$(1) layout-$(1)
 $(foreach stage,$(STAGES),$(stage)-$(1): $(if $(filter morph_top,$(1)),abstracts)
 	$$(call orfs,$(1)) $(stage)
 )
@@ -55,11 +55,16 @@ $(call results,$(1))/5_3_fillcell.odb:
 	$$(call orfs,$(1)) route
 
 # Physical ECO after the Vt swaps: repair that needs new or resized cells,
-# with the changed nets routed again. It reads and writes 5_route.odb.
+# with the changed nets routed again. It reads and writes 5_route.odb. A
+# level with ECO_ROOT_DELAY_PS first gets its root delay in a phase of its
+# own, and is extracted again after it.
 eco-route-$(1): $(call results,$(1))/5_route.odb
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_route_extract \
 		ECO_SOURCE=5_route ECO_SPEF=5_5_eco_route.spef
-	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_root ECO_PHASE=root
+	[ -f $(call results,$(1))/5_5_eco_route.spef ] || $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
+		RUN_LOG_NAME_STEM=5_5_eco_route_extract2 ECO_SOURCE=5_route ECO_SPEF=5_5_eco_route.spef
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route ECO_PHASE=repair
 $(call results,$(1))/5_route.odb:
 	$(MAKE) eco-$(1)
 
@@ -83,6 +88,18 @@ trim-$(1): $(call results,$(1))/5_route.odb
 	done
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/hold_trim.tcl RUN_LOG_NAME_STEM=5_6_trim_apply TRIM_PHASE=apply
 	rm -f $(call results,$(1))/5_6_trim.spef
+
+# SLVT recovery after the trim (flow/vt_recover.tcl): SLVT cells of the
+# data paths swapped to LVT where setup at SS allows, until the level's
+# SLVT share is at most VT_RECOVER_PERCENT. It reads and writes
+# 5_route.odb; no wire changes.
+vt-recover-$(1): $(call results,$(1))/5_route.odb
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_7_vt_extract \
+		ECO_SOURCE=5_route ECO_SPEF=5_7_vt.spef
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/vt_recover.tcl RUN_LOG_NAME_STEM=5_7_vt_choose \
+		VT_RECOVER_PHASE=choose CORNERS=slow
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/vt_recover.tcl RUN_LOG_NAME_STEM=5_7_vt_apply VT_RECOVER_PHASE=apply
+	rm -f $(call results,$(1))/5_7_vt.spef
 
 clean-$(1):
 	rm -rf $(BUILD)/$(1)
@@ -144,6 +161,7 @@ signoff:
 	$(MAKE) eco-morph_top
 	$(MAKE) eco-route-morph_top
 	$(MAKE) trim-morph_top
+	$(MAKE) vt-recover-morph_top
 	$(MAKE) finish-morph_top
 	status=0; \
 	for level in $(LEVELS); do \

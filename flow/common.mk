@@ -84,6 +84,12 @@ export CTS_GATE_ROOTS ?= 0
 # Delay between a partition's clock port and its tree (flow/cts_repair.tcl), in ps at SS; none by default
 export CTS_ROOT_DELAY_PS ?= 0
 export CTS_ROOT_DELAY_CELL ?= BUFx4_ASAP7_75t_L
+# The same on the routed database, in the physical ECO (flow/eco_route.tcl)
+export ECO_ROOT_DELAY_PS ?= 0
+# SLVT recovery on the routed database (flow/vt_recover.tcl): share of cells
+# to reach, in percent, and the setup slack in ps that a swapped cell's paths keep
+export VT_RECOVER_PERCENT ?= 26
+export VT_RECOVER_MARGIN ?= 40
 # Clock leaves further than this from the mean arrival move to another tree net (flow/leaf_balance.tcl)
 export LEAF_BALANCE_PS ?= 15
 export LEAF_BALANCE_REACH ?= 60

@@ -7,6 +7,15 @@
 # new and resized cells with every other cell locked, removes the wires of
 # each net whose pins changed or moved, routes those nets again and puts the
 # fillers back. It writes 5_route.odb again, which finish takes.
+#
+# ECO_PHASE = root adds only the root delay below (ECO_ROOT_DELAY_PS) and
+# routes its nets; the repair phase (the default) then starts from a
+# database and an SDC whose port budgets count from the delayed tree.
+set phase [expr { [info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "repair" }]
+if { $phase eq "root" && $::env(ECO_ROOT_DELAY_PS) <= 0 } {
+  puts "No root delay asked; the database is left as it is."
+  exit 0
+}
 source $::env(SCRIPTS_DIR)/load.tcl
 # Loaded with an empty SDC, because 5_route.sdc names the tree stage's
 # reference register as a literal pin, and a delay with a reference pin
@@ -61,8 +70,43 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+# ECO_LAYER_ADJUSTMENT gives the incremental global route the capacity that
+# the level's own global route had (flow/grt_prepare.tcl), and
+# ECO_GRT_ALLOW_CONGESTION = 1 lets it end with the overflows that detailed
+# routing resolves there. Without them, the stage's incremental route of
+# 6,868 nets ran single-threaded for over 42 minutes and was stopped.
+if { [info exists ::env(ECO_LAYER_ADJUSTMENT)] && $::env(ECO_LAYER_ADJUSTMENT) ne "" } {
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ECO_LAYER_ADJUSTMENT)
+}
+set grt_end_args {}
+if { [info exists ::env(ECO_GRT_ALLOW_CONGESTION)] && $::env(ECO_GRT_ALLOW_CONGESTION) == 1 } {
+  set grt_end_args {-allow_congestion -congestion_iterations 30 -verbose}
+}
 remove_fillers
 global_route -start_incremental
+
+# ROOT DELAY
+# As CTS_ROOT_DELAY_PS in flow/cts_repair.tcl, on the routed database:
+# buffers between the clock port and the tree's root, beside the root,
+# until the registers' mean clock arrival at SS has risen by
+# ECO_ROOT_DELAY_PS. The new nets have no extracted parasitics here; the
+# buffers stand side by side.
+if { $phase eq "root" } {
+  set start [mean_clock_arrival clk slow]
+  set root [get_cells clkbuf_0_clk]
+  lassign [[sta::sta_to_db_inst $root] getLocation] root_x root_y
+  set micron [$block getDbUnitsPerMicron]
+  for { set count 0 } { $count < 20 } { incr count } {
+    set added [expr { [mean_clock_arrival clk slow] - $start }]
+    if { $added >= $::env(ECO_ROOT_DELAY_PS) - 10 } { break }
+    set port_net [[$block findBTerm clk] getNet]
+    insert_buffer -net [get_nets [$port_net getName]] -buffer_cell $::env(CTS_ROOT_DELAY_CELL) \
+      -buffer_name clk_root_delay -net_name clk_root_delay_net \
+      -location [list [expr { $root_x / double($micron) }] [expr { $root_y / double($micron) }]]
+  }
+  utl::info FLW 973 [format "Root delay: %d buffers add %.1f ps to the mean clock arrival at SS (target %s ps)." \
+    $count [expr { [mean_clock_arrival clk slow] - $start }] $::env(ECO_ROOT_DELAY_PS)]
+} else {
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 source $::env(FLOW_DIR)/eco_split.tcl
@@ -77,6 +121,7 @@ source $::env(FLOW_DIR)/port_hold.tcl
 port_hold_repair 5 5 {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
   HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
 
 # LEGALISATION OF WHAT CHANGED
 set changed {}
@@ -127,7 +172,7 @@ foreach name [dict keys $before] {
 # router's passes, and the mend's rounds then grew (692 violations, 9,480
 # nets in round 2), since the held wires of the neighbours leave the new
 # pins no room.
-if { [info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) == 1 } {
+if { $phase eq "repair" && [info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) == 1 } {
   foreach net [$block getNets] {
     if { ![$net isSpecial] } { dict set reroute [$net getName] 1 }
   }
@@ -143,7 +188,7 @@ foreach name [dict keys $reroute] {
   }
 }
 utl::info FLW 971 "Physical ECO: wires of $destroyed nets removed for routing again."
-global_route -end_incremental
+global_route -end_incremental {*}$grt_end_args
 estimate_parasitics -global_routing
 eco_report "AFTER PHYSICAL ECO, GLOBAL ROUTES"
 
@@ -164,8 +209,9 @@ set ::drt_mend_procs_only 1
 source $::env(FLOW_DIR)/drt_mend.tcl
 drt_mend_route $route_args
 drt_mend $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt
-if { ![design_is_routed] } {
-  utl::error FLW 972 "Unrouted nets after the physical ECO."
+if { ![design_is_routed -verbose] } {
+  orfs_write_db $::env(RESULTS_DIR)/5_5_eco_route_unrouted.odb
+  utl::error FLW 972 "Unrouted nets after the physical ECO (database in 5_5_eco_route_unrouted.odb)."
 }
 filler_placement $::env(FILL_CELLS)
 check_placement

@@ -72,7 +72,7 @@ proc sequential { master_name } {
   return [expr { [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $master_name] }]
 }
 proc worst_slack { side args } {
-  set ends [find_timing_paths -path_delay $side {*}$args]
+  set ends [find_timing_paths -path_delay $side -sort_by_slack {*}$args]
   if { [llength $ends] == 0 } { return 1e9 }
   return [get_property [lindex $ends 0] slack]
 }

@@ -33,3 +33,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export ECO_REROUTE_ALL ?= 1
 # ECO_REROUTE_ALL = 0 on make's command line routes only the changed nets,
 # for a second round on a database that the first has routed.
+# No root delay (ECO_ROOT_DELAY_PS). This partition's tree (257 ps of
+# insertion at SS in its view) is about 280 ps shorter than the stage's
+# (539 ps), and the top's sign-off on these views missed setup into its
+# inputs by up to 130 ps. A trial added 182 ps of root delay on the routed
+# partition: its worst hold at FF before repair went from -24.0 to
+# -38.8 ps, which reads as the derates on the longer clock path to the port
+# budgets' reference register, and the physical ECO's port hold repair left 82 port-fed
+# endpoints (s_axis into u_slave, down to -18.5 ps of hold with 10 to 20 ps
+# of setup), so the partition keeps its tree as signed off.
