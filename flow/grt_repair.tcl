@@ -19,6 +19,17 @@ estimate_parasitics -global_routing
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+# Hold repair here (GRT_REPAIR_HOLD = 1), so that detailed routing takes the
+# delay cells with the rest: on the routed stage, the physical ECO's
+# incremental global route of 6,868 nets ran single-threaded for over 42
+# minutes and was stopped. On the stage it kept no delay cell (RSZ-0064;
+# see its configuration).
+if { [info exists ::env(GRT_REPAIR_HOLD)] && $::env(GRT_REPAIR_HOLD) == 1 } {
+  unset_dont_use [get_lib_cells */HB*]
+  report_tns -min -digits 1
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement

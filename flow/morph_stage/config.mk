@@ -41,10 +41,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
 # grid (flow/cts_prepare.tcl); the gated branches' roots then have no
 # non-default rule, which took three tracks a wire where 30 of them met.
 export CTS_GATE_SPREAD = 3
-# Gated roots beside their gates (CTS_GATE_ROOTS = 1) took the worst setup
-# at global route from -460.1 to -356.7 ps in a trial (flow's timer), which
-# has not been routed; the routed stage was built without them.
-export CTS_GATE_ROOTS = 0
+# Gated roots beside their gates (flow/cts_repair.tcl): in the routed stage
+# without them, chord 1's u_gate_back drove 22.6 fF of wire to its root at
+# 358 ps of slew, and its back_even registers were clocked 267 ps after the
+# SRAM that feeds them (hold -58.4 ps at SS). With them the worst setup at
+# global route went from -460.1 to -356.7 ps (flow's timer).
+export CTS_GATE_ROOTS = 1
+# Each SRAM's clock target from the registers that drive it, rather than
+# from the mean of all registers (-347.4 ps at global route with both)
+export SRAM_CLOCK_REFERENCE = fanin
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_prepare.tcl
@@ -53,6 +58,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_prepare.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 # Slew and capacitance repair alone, after global routing (flow/grt_repair.tcl)
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
+# and hold repair there too: the stage was built with it, but it kept no
+# delay cell (271 endpoints, RSZ-0064, 10 cells resized; the worst, a
+# link receiver's port-fed register, stayed at -52.0 ps), so hold is
+# repaired by the physical ECO.
+export GRT_REPAIR_HOLD = 1
 # The kit has no antenna diode, and the flow's antenna repair after a global
 # route with overflows drops the routes that the rest of the step reads.
 export SKIP_ANTENNA_REPAIR = 1
@@ -72,3 +82,12 @@ export LEAF_BALANCE_PS = 0
 # nets at what is left (flow/drt_mend.tcl).
 export DETAILED_ROUTE_END_ITERATION ?= 15
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/drt_mend.tcl
+
+# PHYSICAL ECO
+# The incremental global route of the physical ECO (flow/eco_route.tcl) gets
+# the stage's layer adjustment and ends with congestion left, as the stage's
+# own global route does (flow/grt_prepare.tcl). Without them it ran
+# single-threaded for over 42 minutes on 6,868 nets and was stopped; with
+# them it rerouted 2,009 nets in under five minutes.
+export ECO_LAYER_ADJUSTMENT = 0.20
+export ECO_GRT_ALLOW_CONGESTION = 1
