@@ -50,6 +50,15 @@ export PRE_CTS_TCL = $(FLOW_DIR)/morph_top/htree.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/morph_top/cts_repair.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
   -clk_nets {clk_cluster ring_clk}
+# The cluster follows the top-hat partition's insertion, and the registers
+# of the return station that take stage 3's data follow the stage's, on a
+# branch of its own (flow/morph_top/cts_repair.tcl). Its credit register,
+# which drives stage 3, stays on the cluster: on the late branch too, it
+# missed setup by 57.8 ps into u_stage3/dn_credit after the tree's repair,
+# and by 1.7 ps with it on the cluster.
+export CLUSTER_LATENCY_MASTERS = morph_tophat
+export CLUSTER_LATE_CELLS = u_return_station0.dn_*
+export CLUSTER_LATE_MASTERS = morph_stage
 
 # ROUTING
 # Clock nets above the leaves route on M6 and M7, the H-tree's layers

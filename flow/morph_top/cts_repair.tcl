@@ -64,23 +64,34 @@ foreach inst [[ord::get_db_block] getInsts] {
 estimate_parasitics -placement
 
 # CLUSTER LATENCY
-# The cluster's registers should follow their tap by the partitions' own
-# mean insertion, as the partitions' registers do. What the cluster's tree
-# lacks at SS is made up by buffers between the tap buffer and the tree.
-# A view written before its partition's tree has no usable clock tree
-# path, and then nothing is added.
+# The cluster's registers follow their tap by the mean insertion of the
+# partitions in CLUSTER_LATENCY_MASTERS, as those partitions' registers do.
+# What the cluster's tree lacks at SS is made up by buffers between the tap
+# buffer and the tree. The cluster gives the top's port budgets their
+# reference register, and it talks to the top-hat partition: on the stage's
+# mean (482.6 ps at SS) the top missed setup by up to 130 ps into the top-hat
+# partition's stream and return inputs, whose own tree is the shortest, so
+# the top follows the top-hat partition alone. A view written before its
+# partition's tree has no usable clock tree path, and then nothing is added.
 set built [partition_trees_built]
-set inside {}
-foreach name [concat [instances_of morph_tophat] [instances_of morph_stage]] {
-  lappend inside [partition_latency [[[[ord::get_db_block] findInst $name] getMaster] getName] slow max]
+proc partition_mean_latency { masters } {
+  set inside {}
+  foreach master $masters {
+    foreach name [instances_of $master] {
+      lappend inside [partition_latency $master slow max]
+    }
+  }
+  return [mean $inside]
 }
 if { !$built } {
   utl::warn FLW 955 "Partition views without their own clock trees, so the cluster's latency is not matched."
 }
 set delay_cell BUFx4_ASAP7_75t_L
+set target [partition_mean_latency $::env(CLUSTER_LATENCY_MASTERS)]
 for { set count 0 } { $built && $count < 12 } { incr count } {
-  set lack [expr { [mean $inside] - ([mean [cluster_register_arrivals slow max]] - [tap_arrival clk_tap_cluster slow max]) }]
-  utl::info FLW 954 [format "Cluster tree at SS lacks %.1f ps of the partitions' mean insertion %.1f ps." $lack [mean $inside]]
+  set lack [expr { $target - ([mean [cluster_register_arrivals slow max]] - [tap_arrival clk_tap_cluster slow max]) }]
+  utl::info FLW 954 [format "Cluster tree at SS lacks %.1f ps of the mean insertion %.1f ps of %s." $lack $target \
+    $::env(CLUSTER_LATENCY_MASTERS)]
   if { $lack < 20.0 } {
     break
   }
@@ -89,6 +100,91 @@ for { set count 0 } { $built && $count < 12 } { incr count } {
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   estimate_parasitics -placement
 }
+
+# LATE BRANCH
+# Cluster registers that a stage drives (CLUSTER_LATE_CELLS: stage 3's
+# return hop into u_return_station0) hang on a branch of their own from the
+# cluster tree's root, with buffers until they follow their tap by the
+# stage's insertion (CLUSTER_LATE_MASTERS), as the stages' registers do.
+proc cluster_late_pins { } {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isSequential] } { continue }
+    set match 0
+    foreach pattern $::env(CLUSTER_LATE_CELLS) {
+      if { [string match $pattern [$inst getName]] } { set match 1 }
+    }
+    if { !$match } { continue }
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getSigType] eq "CLOCK" } { lappend pins $iterm }
+    }
+  }
+  return $pins
+}
+proc late_arrivals { iterms } {
+  set times {}
+  foreach iterm $iterms {
+    lappend times [clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slow max]
+  }
+  return $times
+}
+if { $built && $::env(CLUSTER_LATE_CELLS) ne "" } {
+  set block [ord::get_db_block]
+  set late [cluster_late_pins]
+  if { [llength $late] == 0 } {
+    utl::error FLW 1010 "No cluster register matches CLUSTER_LATE_CELLS ($::env(CLUSTER_LATE_CELLS))."
+  }
+  set root [$block findInst clkbuf_0_clk_cluster]
+  if { $root eq "NULL" } {
+    utl::error FLW 1011 "No root buffer clkbuf_0_clk_cluster of the cluster's tree."
+  }
+  set source [[$root findITerm A] getNet]
+  set xs {}
+  set ys {}
+  foreach iterm $late {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set cx [expr { round([mean $xs]) }]
+  set cy [expr { round([mean $ys]) }]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set driver [odb::dbInst_create $block $master clk_cluster_late_drive]
+  $driver setLocation $cx $cy
+  $driver setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clk_cluster_late]
+  $net setSigType CLOCK
+  [$driver findITerm A] connect $source
+  [$driver findITerm Y] connect $net
+  foreach iterm $late {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  estimate_parasitics -placement
+  set late_target [partition_mean_latency $::env(CLUSTER_LATE_MASTERS)]
+  for { set count 0 } { $count < 16 } { incr count } {
+    set lack [expr { $late_target - ([mean [late_arrivals $late]] - [tap_arrival clk_tap_cluster slow max]) }]
+    utl::info FLW 1012 [format "Late branch (%d registers) at SS lacks %.1f ps of the mean insertion %.1f ps of %s." \
+      [llength $late] $lack $late_target $::env(CLUSTER_LATE_MASTERS)]
+    if { $lack < 20.0 } {
+      break
+    }
+    insert_buffer -load_pins [get_pins clk_cluster_late_drive/A] -buffer_cell $delay_cell \
+      -buffer_name clk_cluster_late_delay -net_name clk_cluster_late_chain \
+      -location [list [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]]
+    estimate_parasitics -placement
+  }
+}
+
+# SDC AGAIN
+# The port budgets name the register nearest the mean clock arrival, which
+# the cluster's new latency and the late branch have moved: read at the
+# step's start, they named a register of the late branch, 200 ps late, and
+# repair chased -181 ps on the top-hat partition's stream inputs that a
+# session reading the SDC afterwards put at +8.4 ps.
+source $::env(CTS_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # PARTITION PIN SLEW
 # The partitions' timing views carry no transition limit on their inputs,
