@@ -33,7 +33,7 @@ place:     $(addprefix place-,$(LEVELS))
 STAGES := synth floorplan place cts route finish
 
 define level_rules
-.PHONY: $(addsuffix -$(1),$(STAGES)) repair-$(1) eco-$(1) eco-route-$(1) trim-$(1) vt-recover-$(1) clean-$(1) abstract-$(1) check-floorplan-$(1) layout-$(1)
+.PHONY: $(addsuffix -$(1),$(STAGES)) repair-$(1) eco-$(1) eco-route-$(1) eco-move-$(1) trim-$(1) vt-recover-$(1) clean-$(1) abstract-$(1) check-floorplan-$(1) layout-$(1)
 $(foreach stage,$(STAGES),$(stage)-$(1): $(if $(filter morph_top,$(1)),abstracts)
 	$$(call orfs,$(1)) $(stage)
 )
@@ -67,6 +67,14 @@ eco-route-$(1): $(call results,$(1))/5_route.odb
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route ECO_PHASE=repair
 $(call results,$(1))/5_route.odb:
 	$(MAKE) eco-$(1)
+
+# Placement ECO on the routed database (flow/eco_route.tcl, ECO_PHASE =
+# move): the level's ECO_MOVES put at their new places and legalised, their
+# nets and ECO_REROUTE_NETS routed again. It reads and writes 5_route.odb.
+eco-move-$(1): $(call results,$(1))/5_route.odb
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_move_extract \
+		ECO_SOURCE=5_route ECO_SPEF=5_5_eco_route.spef
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_move ECO_PHASE=move
 
 # Hold-cell trim after the physical ECO (flow/hold_trim.tcl): Vt swaps of
 # delay cells on setup-failing paths, judged one corner a session as

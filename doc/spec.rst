@@ -722,7 +722,9 @@ layers with the return bus. The plan gave double width, which the kit's deck for
 not be an even multiple of the minimum, rules M6.W.3 and M7.W.3). Its
 buffers stand in channels and margins only, because the partitions cover the rest. It has six taps:
 the ``clk`` pin of each partition and one for the top cluster, whose small tree is built by CTS to
-the internal latency of a partition.
+the internal latency of the top-hat partition, whose inputs the cluster and the stream ports feed.
+The return station registers that take stage 3's data hang on a branch of their own at the
+stage's internal latency.
 
 From the root at the ``clk`` pin three branches of four buffers each, all in the south margin,
 end in a driver for a pair of taps: the top-hat partition and stage 0 in the west, stage 1 and the

@@ -89,7 +89,7 @@ export ECO_ROOT_DELAY_PS ?= 0
 # SLVT recovery on the routed database (flow/vt_recover.tcl): share of cells
 # to reach, in percent, and the setup slack in ps that a swapped cell's paths keep
 export VT_RECOVER_PERCENT ?= 26
-export VT_RECOVER_MARGIN ?= 40
+export VT_RECOVER_MARGIN ?= 20
 # Clock leaves further than this from the mean arrival move to another tree net (flow/leaf_balance.tcl)
 export LEAF_BALANCE_PS ?= 15
 export LEAF_BALANCE_REACH ?= 60

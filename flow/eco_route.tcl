@@ -91,7 +91,20 @@ global_route -start_incremental
 # until the registers' mean clock arrival at SS has risen by
 # ECO_ROOT_DELAY_PS. The new nets have no extracted parasitics here; the
 # buffers stand side by side.
-if { $phase eq "root" } {
+# MOVES
+# ECO_PHASE = move puts each instance of ECO_MOVES (name, x and y in um,
+# one triple an instance) at its new place for the legaliser, and routes
+# its nets again, with the nets of ECO_REROUTE_NETS.
+set moved [dict create]
+if { $phase eq "move" } {
+  set micron [$block getDbUnitsPerMicron]
+  foreach { name x y } $::env(ECO_MOVES) {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    $inst setLocation [expr { round($x * $micron) }] [expr { round($y * $micron) }]
+    dict set moved [$inst getName] 1
+    utl::info FLW 975 "ECO move: $name to ($x, $y) um."
+  }
+} elseif { $phase eq "root" } {
   set start [mean_clock_arrival clk slow]
   set root [get_cells clkbuf_0_clk]
   lassign [[sta::sta_to_db_inst $root] getLocation] root_x root_y
@@ -106,7 +119,7 @@ if { $phase eq "root" } {
   }
   utl::info FLW 973 [format "Root delay: %d buffers add %.1f ps to the mean clock arrival at SS (target %s ps)." \
     $count [expr { [mean_clock_arrival clk slow] - $start }] $::env(ECO_ROOT_DELAY_PS)]
-} else {
+} elseif { $phase eq "repair" } {
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 source $::env(FLOW_DIR)/eco_split.tcl
@@ -128,7 +141,8 @@ set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] } {
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+       && ![dict exists $moved $name] } {
     if { [$inst getPlacementStatus] eq "PLACED" } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -172,6 +186,17 @@ foreach name [dict keys $before] {
 # router's passes, and the mend's rounds then grew (692 violations, 9,480
 # nets in round 2), since the held wires of the neighbours leave the new
 # pins no room.
+if { $phase eq "move" && [info exists ::env(ECO_REROUTE_NETS)] } {
+  # Names as the database spells them, backslashes included
+  foreach name [split [string trim $::env(ECO_REROUTE_NETS)]] {
+    if { $name eq "" } { continue }
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      utl::error FLW 976 "ECO_REROUTE_NETS names no net $name."
+    }
+    dict set reroute [$net getName] 1
+  }
+}
 if { $phase eq "repair" && [info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) == 1 } {
   foreach net [$block getNets] {
     if { ![$net isSpecial] } { dict set reroute [$net getName] 1 }

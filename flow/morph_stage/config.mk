@@ -91,3 +91,12 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/drt_mend.tcl
 # them it rerouted 2,009 nets in under five minutes.
 export ECO_LAYER_ADJUSTMENT = 0.20
 export ECO_GRT_ALLOW_CONGESTION = 1
+# The routed stage's detailed route left 26 violations at chord 1's extrema
+# bank 0 (FLOW_VARIANT s15): read_data[80], from the SRAM's pin on its east
+# edge to a hold cell under its south edge, was routed on M4 through the
+# macro along rd_out[32]'s track, and net7470 into the macro's wd_in[58].
+# The hold cell moves beside the pin, and those nets are routed again
+# (make eco-move-morph_stage).
+export ECO_MOVES = hold14266 200.5 90.0
+export ECO_REROUTE_NETS = u_column_pass.g_chord\[1\].u_chord.u_extrema.g_bank\[0\].u_sram.read_data\[80\] \
+  u_column_pass.g_chord\[1\].u_chord.u_extrema.g_bank\[0\].u_sram.read_data\[32\] net7470
