@@ -153,16 +153,18 @@ abstracts: $(addprefix abstract-,$(PARTITIONS))
 # Full build of every level from a clean checkout, then the sign-off
 # command on each level, the project's own checks and the gate-level
 # scan and reset simulations.
-# The stage's physical ECO (766 hold buffers, 168 slew buffers and 18 splits
-# in its session) was still in its incremental global route after 42
-# minutes, single-threaded, and was stopped: the stage's routed database
-# takes the Vt ECO only.
+# The stage's physical ECO no longer stalls in its global route, but its
+# detailed route did not converge (9,967 violations after 55 minutes, in
+# its third start after pins without access point), so the stage takes the
+# Vt ECO and its placement ECO (ECO_MOVES in its configuration) only.
 ECO_ROUTE_PARTITIONS ?= morph_tophat
+ECO_MOVE_PARTITIONS ?= morph_stage
 # The hold trim times each candidate swap; it has not run on the stage.
 TRIM_PARTITIONS ?= morph_tophat
 signoff:
 	$(MAKE) $(addprefix eco-,$(PARTITIONS))
 	$(MAKE) $(addprefix eco-route-,$(ECO_ROUTE_PARTITIONS))
+	$(MAKE) $(addprefix eco-move-,$(ECO_MOVE_PARTITIONS))
 	$(MAKE) $(addprefix trim-,$(TRIM_PARTITIONS))
 	$(MAKE) $(addprefix finish-,$(PARTITIONS))
 	$(MAKE) abstracts
