@@ -351,17 +351,17 @@ Open
 ----
 
 * Every level is routed to GDS and has had a whole sign-off run. The top-hat partition passes. The
-  stage routes clean and passes ir, drc and lvs, and misses setup by 208 ps, hold by 72 ps and
-  the clock and signal slew limits at its gated clock branches. The top misses setup by 130 ps
-  on the return hop into the top-hat partition's ``ret_data`` and hold by 51 ps on the ring
-  output, and its last build was laid out on the stage's earlier abstract, whose straps have
-  since moved; it must be built again before its physical checks stand (see the run records).
+  stage routes clean and passes ir, drc, lvs and its signal slew limit, and misses setup by
+  64 ps, hold by 55 ps (the link receiver's port-fed registers) and the clock slew limit at one
+  gated branch. The top was built again on that stage: it meets setup, and misses hold by 21 ps
+  on the ring output into its ring exit registers and the port-register skew limit at its
+  cluster's scan output (see the run records).
 * No target writes the LEF and Liberty of ``morph_top`` itself yet.
 * After the tree the committed top SDC counts the stream budgets from the mean register arrival,
   which is the sign-off command's reference, and not from the pin. No script checks the
   pin-referenced 463 ps yet.
-* Insertion over both levels reaches 810 ps at SS against the 595 ps target, at the stage's
-  gated branches; the H-tree's tap spread is 15 ps at SS.
+* Insertion over both levels reaches 740 ps at SS against the 595 ps target; the H-tree's tap
+  spread is 16 ps at SS.
 * The top has 47.4 um of free height above the top-hat partition, which misses the target of at
   most 10 um for top channels. The block outline does not change with it.
 * Cell power comes from sign-off's ``power`` check on each level (the stage 106.2 mW with its

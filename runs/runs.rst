@@ -75,6 +75,20 @@ gated roots moved (s15m)    ``morph_stage``   GR repair (GR)      -356.7    -25,
 and fan-in SRAM clocks      ``morph_stage``   GR repair (GR)      -347.4    -26,719    -59.5      0              --      --
 Vt ECO (s14)                ``morph_stage``   routed, sign-off    -207.7    -2,134     -72.3      0              0       --
 top on s14, old abstract    ``morph_top``     routed, sign-off    -129.8    -5,725     -50.5      0              0       --
+hold at GR repair (s15)     ``morph_stage``   GR repair (GR)      -347.4    -26,862    -52.0      0              --      --
+s15 routed, 10 threads      ``morph_stage``   detailed route      --        --         --         0              3       --
+s15, three mend rounds      ``morph_stage``   detailed route      --        --         --         --             26      --
+Vt ECO (s15)                ``morph_stage``   routed, sign-off    -63.7     -854.5     -55.0      0              26      --
+physical ECO, GR settings   ``morph_stage``   ECO detailed        --        --         --         --             9,967   --
+placement ECO (s15)         ``morph_stage``   ECO detailed        --        --         --         --             0       --
+root delay 180 ps (trial)   ``morph_tophat``  physical ECO        -25.2     -900.7     -38.8      --             --      --
+cluster on the mean         ``morph_top``     tree+repair         -120.6    --         +10.9      --             --      --
+cluster on mean, Vt ECO     ``morph_top``     routed (SPEF)       -131.7    --         -39.5      0              0       --
+cluster on top-hat (t17)    ``morph_top``     tree+repair         -57.8     --         +10.9      --             --      --
+credit on cluster (t18)     ``morph_top``     tree+repair         -1.7      --         +10.9      --             --      --
+t18 tree, routed            ``morph_top``     detailed route      --        --         --         0              0       --
+placement ECO, sign-off     ``morph_stage``   routed, sign-off    -63.7     -853.4     -55.0      0              0       --
+top on s15, t18 tree        ``morph_top``     routed, sign-off    +2.5      0          -21.3      0              0       --
 ==========================  ================  ==================  ========  =========  =========  =============  ======  ===========
 
 Area is the flow's design area (cells and macros) after repair; for the first syntheses it is the
@@ -119,6 +133,10 @@ Records:
   register files, cells kept out of other banks' channels, its row-pass clock gates spread, its
   clean detailed route and sign-off, the gated-root and fan-in SRAM clock trials, and the top
   built again on it
+* ``2026-12-27-gated-roots-eco-route.rst``: the stage routed with gated roots and fan-in SRAM
+  clocks, the physical ECO's global route, a placement ECO at an SRAM's edge, the root-delay
+  trial on the routed top-hat partition, the top's cluster on the top-hat partition's insertion
+  with a late branch, SLVT recovery, and the top built again from its synthesis step
 
 Pictures of the placed levels: ``morph_stage_placed.png``, ``morph_tophat_placed.png``,
 ``morph_top_placed.png``; of the routed levels: ``morph_tophat_routed.png``,
