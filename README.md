@@ -38,7 +38,7 @@ its floorplan with the flow of ad92d28, its second ECO round, trim, finish and v
 flow of f2a0330, and `signoff run` with the configurations of d763985). Routed figures are
 sign-off's (`signoff run`, extracted parasitics) or the project's own checks (`make own-checks`,
 flat timing on each level's final netlist and SPEF). Estimates are named as such. The figures in
-this README come from the runs recorded up to commit __REC__.
+this README come from the runs recorded up to commit 9e54673.
 
 | target | specification | measured | run |
 |---|---|---|---|
