@@ -161,7 +161,8 @@ whose ``ring_clk`` leaf reaches them through 50 fF of wire, a repeater (116 ps a
 split buffer (61 ps), and by 4.0 ps on ``scan_out[9]``. ``clocks`` fails on port-register skew
 (98.1 ps at SS against 44.4 ps): the cluster's scan chain ends on ``u_return_station0.dn_last``,
 which drives ``scan_out[0]`` and hangs on the late branch; its pending row was written after the
-run had started. ``drc`` fails on 261 markers of M4.W.3 from (1447.16, 17.18) um on, over stage
+run had started. A run of ``signoff run --only clocks`` with the row in place read clocks
+OPEN (13 of 16 items passed). ``drc`` fails on 261 markers of M4.W.3 from (1447.16, 17.18) um on, over stage
 3's south-east corner, not yet traced; the 7,715 M5 bends and the M5 widths and spacings of the
 top laid out on the stage's earlier abstract are gone. ``routing``, ``lvs``, ``electrical``,
 ``macros`` and ``ir`` pass (1.22% on VDD, 1.31% on VSS, against 2%). ``levels`` is open: at its start the
