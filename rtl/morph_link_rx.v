@@ -77,16 +77,26 @@ module morph_link_rx #(
     assign head_pad = entry[read_pointer][33];
     assign head_mark = entry[read_pointer][34];
 
-    // Checks wait for the first reset, so that a random start state is not judged
-    reg checks_armed;
+    // Checks wait until reset has been held for six cycles, so that a random
+    // start state is not judged: the reset synchronisers' random start can
+    // reach here as a short pulse ahead of the real reset
+    reg       checks_armed;
+    reg [2:0] reset_cycles;
 
     initial begin
         checks_armed = 1'b0;
+        reset_cycles = 3'd0;
     end
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            checks_armed <= 1'b1;
+            if (reset_cycles != 3'd6) begin
+                reset_cycles <= reset_cycles + 3'd1;
+            end else begin
+                checks_armed <= 1'b1;
+            end
+        end else begin
+            reset_cycles <= 3'd0;
         end
     end
 
