@@ -159,6 +159,10 @@ abstracts: $(addprefix abstract-,$(PARTITIONS))
 # Vt ECO and its placement ECO (ECO_MOVES in its configuration) only.
 ECO_ROUTE_PARTITIONS ?= morph_tophat
 ECO_MOVE_PARTITIONS ?= morph_stage
+# The top's physical ECO runs twice: the first pass's hold repair reads the
+# nets of its own clock splits without parasitics (at the ring exit
+# registers it left -21.3 ps of hold at FF in sign-off), and the second
+# pass repairs on their extracted wires.
 # The hold trim times each candidate swap; it has not run on the stage.
 TRIM_PARTITIONS ?= morph_tophat
 signoff:
@@ -169,6 +173,7 @@ signoff:
 	$(MAKE) $(addprefix finish-,$(PARTITIONS))
 	$(MAKE) abstracts
 	$(MAKE) eco-morph_top
+	$(MAKE) eco-route-morph_top
 	$(MAKE) eco-route-morph_top
 	$(MAKE) trim-morph_top
 	$(MAKE) vt-recover-morph_top

@@ -78,10 +78,28 @@ proc drt_mend_route_args { report end_iter } {
 # detailed_route on a routed database can stop with DRT-1231 on a pin of a
 # net that was not touched (on the stage, 7 minutes into the first mend
 # round). The wires of each net so named are removed too, and the route runs
-# again.
+# again. The stopped attempt leaves the wires that it had written: in the
+# stage's physical ECO the second attempt began with their 7,913
+# violations, and the third, after a second stop, with 9,960; that route
+# was given up after 55 minutes. Every net whose wire the stopped attempt
+# wrote or changed therefore loses it too, so that each attempt starts
+# from the ECO's own state.
+proc drt_mend_wire_signatures { block } {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } { continue }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      dict set signatures [$net getName] [list [$wire getId] [$wire count] [$wire length]]
+    }
+  }
+  return $signatures
+}
+
 proc drt_mend_route { route_args } {
   set block [ord::get_db_block]
   for { set attempt 1 } { $attempt <= 5 } { incr attempt } {
+    set before [drt_mend_wire_signatures $block]
     utl::teeStringBegin
     set failed [catch { detailed_route {*}$route_args } message]
     set output [utl::teeStringEnd]
@@ -95,6 +113,17 @@ proc drt_mend_route { route_args } {
     if { [llength $pins] == 0 } {
       error $message
     }
+    set reset 0
+    foreach net [$block getNets] {
+      if { [$net isSpecial] } { continue }
+      set wire [$net getWire]
+      if { $wire eq "NULL" } { continue }
+      set name [$net getName]
+      if { ![dict exists $before $name] || [dict get $before $name] ne [list [$wire getId] [$wire count] [$wire length]] } {
+        odb::dbWire_destroy $wire
+        incr reset
+      }
+    }
     foreach pin [lsort -unique $pins] {
       set iterm [$block findITerm $pin]
       if { $iterm eq "NULL" } {
@@ -106,7 +135,8 @@ proc drt_mend_route { route_args } {
       }
     }
     utl::info FLW 968 "Detailed route stopped at [llength $pins] pins without access\
-      (DRT-1231); their nets' wires removed, attempt [expr { $attempt + 1 }]."
+      (DRT-1231); their nets' wires removed, and those of $reset nets that the stopped attempt\
+      had written, attempt [expr { $attempt + 1 }]."
   }
   utl::error FLW 969 "Detailed route still stops with DRT-1231 after 5 attempts."
 }

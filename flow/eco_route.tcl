@@ -11,9 +11,21 @@
 # ECO_PHASE = root adds only the root delay below (ECO_ROOT_DELAY_PS) and
 # routes its nets; the repair phase (the default) then starts from a
 # database and an SDC whose port budgets count from the delayed tree.
+#
+# The root phase also takes the scan chain ends of ECO_SCAN_ENDS
+# (flow/scan_ends.tcl), with ECO_PORT_CLOCK = 1 the port registers' leaves
+# of flow/port_clock.tcl, and with ECO_SPLIT_PHASE = root the splits of
+# flow/eco_split.tcl: changes of the clock tree, which the repair phase
+# then times on extracted parasitics. In the top's first physical ECO the
+# splits ran in the repair phase, whose hold repair then read the split
+# clock nets without parasitics (EST-0027) and left the ring exit
+# registers at -21.3 ps of hold at FF in sign-off.
 set phase [expr { [info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "repair" }]
-if { $phase eq "root" && $::env(ECO_ROOT_DELAY_PS) <= 0 } {
-  puts "No root delay asked; the database is left as it is."
+set scan_ends [expr { [info exists ::env(ECO_SCAN_ENDS)] && [string trim $::env(ECO_SCAN_ENDS)] ne "" }]
+set split_first [expr { [info exists ::env(ECO_SPLIT_PHASE)] && $::env(ECO_SPLIT_PHASE) eq "root" }]
+set port_clock [expr { [info exists ::env(ECO_PORT_CLOCK)] && $::env(ECO_PORT_CLOCK) == 1 }]
+if { $phase eq "root" && $::env(ECO_ROOT_DELAY_PS) <= 0 && !$scan_ends && !$split_first && !$port_clock } {
+  puts "No root delay, scan chain ends, port clocks or early splits asked; the database is left as it is."
   exit 0
 }
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -105,6 +117,7 @@ if { $phase eq "move" } {
     utl::info FLW 975 "ECO move: $name to ($x, $y) um."
   }
 } elseif { $phase eq "root" } {
+if { $::env(ECO_ROOT_DELAY_PS) > 0 } {
   set start [mean_clock_arrival clk slow]
   set root [get_cells clkbuf_0_clk]
   lassign [[sta::sta_to_db_inst $root] getLocation] root_x root_y
@@ -119,10 +132,28 @@ if { $phase eq "move" } {
   }
   utl::info FLW 973 [format "Root delay: %d buffers add %.1f ps to the mean clock arrival at SS (target %s ps)." \
     $count [expr { [mean_clock_arrival clk slow] - $start }] $::env(ECO_ROOT_DELAY_PS)]
+}
+if { $scan_ends } {
+  source $::env(FLOW_DIR)/scan_ends.tcl
+}
+if { $port_clock } {
+  source $::env(FLOW_DIR)/port_clock.tcl
+}
+if { $split_first } {
+  set_dont_use $::env(DONT_USE_CELLS)
+  source $::env(FLOW_DIR)/eco_split.tcl
+}
 } elseif { $phase eq "repair" } {
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-source $::env(FLOW_DIR)/eco_split.tcl
+# ECO_REPAIR_DESIGN = 0 leaves slew and capacitance to the splits: on the
+# stage, repair_design with the flow's margins put 124 buffers on nets that
+# sign-off's electrical check passes.
+if { ![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN) != 0 } {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+}
+if { !$split_first } {
+  source $::env(FLOW_DIR)/eco_split.tcl
+}
 repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
 # The hold cells are freed for hold repair only: freed before
 # repair_design, they served as its slew buffers, and the top-hat

@@ -77,3 +77,17 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/morph_top/grt_prepare.tcl
 # views without a pin slew limit, see morph_top/cts_repair.tcl). The top's
 # runs since have both.
 export SKIP_BUFFER_REMOVAL = 1
+
+# PHYSICAL ECO
+# flow/scan_ends.tcl (ECO_SCAN_ENDS) can begin and end the cluster's scan
+# chain on two registers of the early branch with setup to spare, clocked
+# from the net of the cluster's delay chains nearest the mean clock arrival,
+# since sign-off holds the registers on port paths within 44.4 ps of that
+# mean and the chain's ends stand 98.1 ps from it at SS. It is not used:
+# in its trial (runs/, FLOW_VARIANT base, 27 December) the ends came within
+# 10.2 ps of the mean, and the port budgets, which count from the register
+# nearest the mean, then counted from them rather than from an early
+# register 49 ps before the mean, and the stream inputs into the top-hat
+# partition missed setup by 71.9 ps at SS (flow timer).
+# export ECO_SCAN_ENDS = scan_in[0] scan_out[0] u_return_station1.reset_n* u_return_station1.up_credit*
+export ECO_SCAN_END_NETS = clk_cluster_late_delay* clk_cluster_delay*
