@@ -30,6 +30,15 @@ proc eco_split { pins buffer label fraction } {
   }
   set n [llength $pins]
   lassign [eco_split_location $driver] dx dy
+  # A buffer beside the driver only adds a stage: in the top's second
+  # physical ECO, one on the test_mode net, whose four partition pins lie
+  # round the first pass's split buffer, took the slew at those pins from
+  # 0.301 to 0.397 ns at SS
+  if { abs($sx / $n - $dx) + abs($sy / $n - $dy) < 10.0 } {
+    utl::info FLW 985 [format "ECO split (%s): %s left as it is; its driver stands within 10 um of the pins' centre." \
+      $label [$net getName]]
+    return 0
+  }
   set x [expr { $dx + $fraction * ($sx / $n - $dx) }]
   set y [expr { $dy + $fraction * ($sy / $n - $dy) }]
   # Without names of its own, insert_buffer crashed (SIGSEGV in makeNewName)
