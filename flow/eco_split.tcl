@@ -30,13 +30,22 @@ proc eco_split { pins buffer label fraction } {
   }
   set n [llength $pins]
   lassign [eco_split_location $driver] dx dy
-  # A buffer beside the driver only adds a stage: in the top's second
-  # physical ECO, one on the test_mode net, whose four partition pins lie
-  # round the first pass's split buffer, took the slew at those pins from
-  # 0.301 to 0.397 ns at SS
-  if { abs($sx / $n - $dx) + abs($sy / $n - $dy) < 10.0 } {
-    utl::info FLW 985 [format "ECO split (%s): %s left as it is; its driver stands within 10 um of the pins' centre." \
-      $label [$net getName]]
+  # A buffer near the driver, against the spread of the pins, only adds a
+  # stage: in the top's second physical ECO, one on the test_mode net, whose
+  # four partition pins span 1.2 mm round the first pass's split buffer,
+  # took the slew at those pins from 0.301 to 0.397 ns at SS
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [eco_split_location [sta::sta_to_db_pin $pin]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set spread [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set reach [expr { abs($sx / $n - $dx) + abs($sy / $n - $dy) }]
+  if { $reach < 10.0 || $reach < 0.25 * $spread } {
+    utl::info FLW 985 [format "ECO split (%s): %s left as it is; its driver stands %.1f um from the pins' centre, which spread over %.1f um." \
+      $label [$net getName] $reach $spread]
     return 0
   }
   set x [expr { $dx + $fraction * ($sx / $n - $dx) }]
