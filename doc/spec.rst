@@ -34,10 +34,15 @@ engine comes to about 242,000 cells at 4 chords and 190,000 at 3, and 3 is neare
 124,000. A stage then holds 10 fakeram_256x128 (4 input banks and 2 extrema banks a chord) and 3
 fakeregfile_32x46, and the engine 4 x 13 + 8 = 60 SRAM macros.
 
-RTL freeze: the RTL is frozen at commit de56ca0, its last change. Line and branch coverage stand at
-99.8% in CI, and the misses that the routed levels still show in sign-off come from their clock
-trees, routing and power grids, not from the RTL. A later RTL change must name the report that
-calls for it.
+RTL freeze: the synthesised RTL is frozen at commit de56ca0, its last change. Line and branch
+coverage stand at 99.8% in CI, and the misses that the routed levels still show in sign-off come
+from their clock trees, routing and power grids, not from the RTL. A later RTL change must name
+the report that calls for it. One has since: at commit 0580224 the RTL checks (assertions) arm
+only after six cycles of reset in a row, because the top's final netlist failed gate-level
+simulation from one random start, where the reset synchronisers' random contents reached the
+partitions as a short reset pulse and the checks armed on it
+(``runs/2026-12-27-top-repair-and-port-clocks.rst``). The arming registers drive only the
+assertions, which synthesis removes, so no netlist changed.
 
 The RTL implements 3 and 4 chords and is built with 3. The bank schedule below also gives the
 tables for 5 chords, which fit the banks, so the schedule covers 3 to 5. Six chords would need

@@ -89,6 +89,10 @@ credit on cluster (t18)     ``morph_top``     tree+repair         -1.7      --  
 t18 tree, routed            ``morph_top``     detailed route      --        --         --         0              0       --
 placement ECO, sign-off     ``morph_stage``   routed, sign-off    -63.7     -853.4     -55.0      0              0       --
 top on s15, t18 tree        ``morph_top``     routed, sign-off    +2.5      0          -21.3      0              0       --
+scan chain ends (trial)     ``morph_top``     physical ECO        -71.9     -2,362.8   -98.1      --             0       --
+second repair pass          ``morph_top``     physical ECO (GR)   +18.6     0          +4.3       --             0       --
+port leaves (s16p, trial)   ``morph_stage``   ECO root (SPEF)     -72.9     --         -67.4      --             0       --
+second pass, sign-off       ``morph_top``     routed, sign-off    +2.8      0          +10.6      0              0       --
 ==========================  ================  ==================  ========  =========  =========  =============  ======  ===========
 
 Area is the flow's design area (cells and macros) after repair; for the first syntheses it is the
@@ -137,6 +141,9 @@ Records:
   clocks, the physical ECO's global route, a placement ECO at an SRAM's edge, the root-delay
   trial on the routed top-hat partition, the top's cluster on the top-hat partition's insertion
   with a late branch, SLVT recovery, and the top built again from its synthesis step
+* ``2026-12-27-top-repair-and-port-clocks.rst``: the RTL checks' arming after a gate-level
+  failure from a random start, the top's M4 width markers traced, the scan-chain-end trial at the
+  top, the top's second physical ECO pass and sign-off, the stage's port-register leaves (trial)
 
 Pictures of the placed levels: ``morph_stage_placed.png``, ``morph_tophat_placed.png``,
 ``morph_top_placed.png``; of the routed levels: ``morph_tophat_routed.png``,

@@ -16,19 +16,19 @@ morph_stage,timed_endpoints,79122
 morph_stage,wire_length_um,733622
 morph_top,bench_cycles,11555
 morph_top,bench_row_cycles,64
-morph_top,cell_area_um2,334.378
+morph_top,cell_area_um2,338.154
 morph_top,core_area_um2,264841
 morph_top,die_area_um2,268734
 morph_top,excepted_endpoints,8
 morph_top,exceptions,12
-morph_top,hold_slack_ns,-0.021327
+morph_top,hold_slack_ns,0.010623
 morph_top,max_delays_ns,0.888
 morph_top,period_ns,0.888
-morph_top,power_mw,54.7854
-morph_top,setup_slack_ns,0.002549
+morph_top,power_mw,480.148
+morph_top,setup_slack_ns,0.002768
 morph_top,synth_cells,378
 morph_top,timed_endpoints,1566
-morph_top,wire_length_um,77472.7
+morph_top,wire_length_um,77537.8
 morph_tophat,bench_cycles,11555
 morph_tophat,bench_row_cycles,64
 morph_tophat,cell_area_um2,1864.49
