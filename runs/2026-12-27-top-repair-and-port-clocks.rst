@@ -138,8 +138,8 @@ with no violation, and the same flow figures as above.
 Sign-off
 --------
 
-All three runs with ``--record``, the RTL checks' new arming and the configurations of this
-record's commit.
+All three runs with ``--record``, with the flow, RTL and configurations of commit e16d81a (the
+stage's pending rows were reworded after its run, with the same figures).
 
 - The top-hat partition (database unchanged): ``SIGNOFF PASS morph_tophat``, 27 checks passed.
 - The stage (database unchanged): ``SIGNOFF OPEN morph_stage``, 25 checks passed, slack and

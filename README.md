@@ -11,50 +11,46 @@ boundary for the whole engine.
 ![routed top-hat partition](runs/morph_tophat_routed.png)
 
 The design is not signed off. Every level is routed to GDS and has had a whole `signoff run` in
-both modes. The top-hat partition is signed off (`SIGNOFF PASS morph_tophat`, 27 checks:
-`runs/2026-12-26-hold-trim.rst`). The stage was routed again with each gated branch's root
-buffer beside its clock gate and its SRAM clocks set from their fan-in registers, and a placement
-ECO cleared the last routing violations at one SRAM's edge
-(`runs/2026-12-27-gated-roots-eco-route.rst`): its sign-off passes routing, lvs, drc, ir and
-electrical, and its setup miss fell from 207.7 to 63.7 ps; hold (-55.0 ps at FF, the link
-receiver's port-fed registers) and clock slew stay open. The top was built again from its
-synthesis step on that stage, with its register cluster on the top-hat partition's insertion:
-its setup now passes (the top-hat partition's inputs had missed by 129.8 ps), its SLVT share is
-25.93%, and `routing`, `lvs`, `electrical` and `ir` pass (1.22% on VDD, 1.31% on VSS). Its
-sign-off fails `drc` (261 M4 width markers over stage 3's south-east corner, not yet traced; the
-M5 markers of the top laid out on the stage's earlier abstract are gone) and `clocks` (port-register
-skew 98.1 ps at its cluster's scan output, which hangs on the cluster's new late branch; its
-pending row was written after the run had started), with hold (-21.3 ps at FF on the ring exit)
-and `levels` open.
+both modes. The top-hat partition is signed off (`SIGNOFF PASS morph_tophat`, 27 checks; run
+again on 27 December with the RTL checks' new arming: `runs/2026-12-27-top-repair-and-port-clocks.rst`).
+The stage signs off OPEN (25 checks pass; setup -63.7 ps at SS, hold -55.0 ps at FF at the link
+receiver's port-fed registers, clock slew and port-register skew open:
+`runs/2026-12-27-gated-roots-eco-route.rst`, run again with the same figures). The top, after a
+second physical ECO pass on its extracted clock splits, now meets setup (+2.8 ps at SS) and hold
+(+10.6 ps at FF) in its sign-off, and `electrical`, `routing`, `lvs` and `ir` pass; `clocks` stays
+open on its port-register skew (98.1 ps at SS: the only top registers on port paths are its scan
+chain's ends, on the cluster's two branches, and moving them to the mean made the stream inputs
+miss setup by 71.9 ps), `drc` on 261 M4 width markers now traced to the stage's supply vias on the
+kit's register files, and `levels` follows the stage's open run.
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/2026-12-27-gated-roots-eco-route.rst` (the stage
-routed as build `s15`, Vt ECO and placement ECO, finish and views; the top built from its
-synthesis step on those views, with its physical ECO, trim and SLVT recovery; `signoff run
---record` on both with the flow and configurations of commit b9ac863; own checks and gate-level simulations
-on those levels) and, for the top-hat partition, in `runs/2026-12-26-hold-trim.rst` (built from
-its floorplan with the flow of ad92d28, its second ECO round, trim, finish and views with the
-flow of f2a0330, and `signoff run` with the configurations of d763985). Routed figures are
-sign-off's (`signoff run`, extracted parasitics) or the project's own checks (`make own-checks`,
-flat timing on each level's final netlist and SPEF). Estimates are named as such. The figures in
-this README come from the runs recorded up to commit 9e54673.
+Figures come from the runs recorded in `runs/2026-12-27-top-repair-and-port-clocks.rst` (the
+top's second physical ECO pass, finish and GDS; `signoff run --record` on the three levels with
+the flow, RTL and configurations of commit e16d81a; own checks and gate-level simulations on those
+levels) and `runs/2026-12-27-gated-roots-eco-route.rst` (the stage routed as build `s15`, Vt ECO
+and placement ECO, finish and views; the top built from its synthesis step on those views, with
+its first physical ECO, trim and SLVT recovery); the top-hat partition's database is that of
+`runs/2026-12-26-hold-trim.rst`. Routed figures are sign-off's (`signoff run`, extracted
+parasitics) or the project's own checks (`make own-checks`, flat timing on each level's final
+netlist and SPEF). Estimates are named as such. The figures in this README come from the runs
+recorded up to commit a06f884.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C | 1.125 GHz (888 ps) | top-hat met (+2.5 ps); stage -63.7 ps (49 endpoints, chord 2's delay buffer into its extrema bank); top met; flat over both levels -172.0 ps (the top-hat partition's stream inputs against the flat design's mean clock arrival) | top-hat `runs/2026-12-26-hold-trim.rst`; others `runs/2026-12-27-gated-roots-eco-route.rst` |
-| hold | met at every corner | top-hat met (+7.5 ps at FF); stage -55.0 ps at FF (43 endpoints, the link receiver's port-fed registers) and -9.3 ps at SS (7); top -21.3 ps at FF (24, stage 3's ring output into the top's ring register; 4.0 ps on one scan output); flat -15.5 ps at SS, -33.7 ps at FF | top-hat `runs/2026-12-26-hold-trim.rst`; others `runs/2026-12-27-gated-roots-eco-route.rst` |
+| main clock at SS, 0.63 V, 100 C | 1.125 GHz (888 ps) | top-hat met (+2.5 ps); stage -63.7 ps (49 endpoints, chord 2's delay buffer into its extrema bank); top met (+2.8 ps); flat over both levels -172.1 ps (the top-hat partition's stream inputs against the flat design's mean clock arrival) | `runs/2026-12-27-top-repair-and-port-clocks.rst` |
+| hold | met at every corner | top-hat met (+7.5 ps at FF); stage -55.0 ps at FF (43 endpoints, the link receiver's port-fed registers) and -9.3 ps at SS (7); top met (+10.6 ps at FF); flat -15.4 ps at SS, -32.0 ps at FF | `runs/2026-12-27-top-repair-and-port-clocks.rst` |
 | throughput | 4 pixels a cycle, 64 cycles a row | 64.00 cycles a row | sign-off `bench` at every level |
 | ring clock, modes | 250 MHz asynchronous; func and shift (200 MHz) | constrained in both modes at every level; sign-off's `sdc`, `constrained` and `crossings` pass at every level | `runs/2026-12-27-stage-grid-strays-gates.rst` |
-| stream and ring port budgets | 400 ps; 1.6 ns | in the SDCs; sign-off's port-register skew passes at the top-hat partition and misses at the stage (66.5 ps at SS against 44.4) and the top (98.1 ps, its cluster's scan output on the late branch) | `runs/2026-12-27-gated-roots-eco-route.rst` |
-| H-tree tap spread | 30 ps | 15.9 ps at SS, 10.5 ps at FF (own check, routed) | `runs/2026-12-27-gated-roots-eco-route.rst` |
-| insertion, skew | 595 ps; 100 ps over both levels | insertion 739.9 ps at SS (miss), 508.6 ps at FF; skew 299.0 ps at SS, 205.1 ps at FF (misses; own checks, routed) | `runs/2026-12-27-gated-roots-eco-route.rst` |
-| hold buffers | under 10% of cell area | top-hat 1.88%, stage 2.17%, top 5.43% | `make own-checks`, `runs/2026-12-27-gated-roots-eco-route.rst` |
-| SLVT cells | at most 28% a level | top-hat 11.81%, stage 12.80%, top 25.93% (after SLVT recovery) | `make own-checks`, `runs/2026-12-27-gated-roots-eco-route.rst` |
-| utilisation | 53% in both partitions | stage 55.9%; top-hat 49.7% (widened for routing) | `make own-checks`, `runs/2026-12-27-gated-roots-eco-route.rst` |
+| stream and ring port budgets | 400 ps; 1.6 ns | in the SDCs; sign-off's port-register skew passes at the top-hat partition and misses at the stage (66.5 ps at SS against 44.4) and the top (98.1 ps, its scan chain's ends on the cluster's two branches); the top's stream inputs meet 400 ps against an early register, and miss by 71.9 ps against one at the cluster's mean (trial) | `runs/2026-12-27-top-repair-and-port-clocks.rst` |
+| H-tree tap spread | 30 ps | 15.9 ps at SS, 10.5 ps at FF (own check, routed) | `runs/2026-12-27-top-repair-and-port-clocks.rst` |
+| insertion, skew | 595 ps; 100 ps over both levels | insertion 739.9 ps at SS (miss), 508.6 ps at FF; skew 299.0 ps at SS, 205.1 ps at FF (misses; own checks, routed) | `runs/2026-12-27-top-repair-and-port-clocks.rst` |
+| hold buffers | under 10% of cell area | top-hat 1.88%, stage 2.17%, top 6.49% | `make own-checks`, `runs/2026-12-27-top-repair-and-port-clocks.rst` |
+| SLVT cells | at most 28% a level | top-hat 11.81%, stage 12.80%, top 25.43% | `make own-checks`, `runs/2026-12-27-top-repair-and-port-clocks.rst` |
+| utilisation | 53% in both partitions | stage 55.9%; top-hat 49.7% (widened for routing) | `make own-checks`, `runs/2026-12-27-top-repair-and-port-clocks.rst` |
 | top channels | at most 10 um | 9.984 um between partitions; 47.4 um free above the top-hat | `doc/spec.rst` |
-| routing layers | partitions M1-M5, top to M7, M8/M9 power | every level routed clean (sign-off `routing` and `lvs` pass at every level; `drc` passes in both partitions; the top's `drc` fails on 261 M4 width markers over stage 3's south-east corner) | top-hat `runs/2026-12-26-hold-trim.rst`; others `runs/2026-12-27-gated-roots-eco-route.rst` |
-| static IR drop | 3% per rail (1% partitions, 2% top) | top-hat passes; stage 0.84% VDD, 0.90% VSS; top 1.22% VDD, 1.31% VSS | top-hat `runs/2026-12-26-hold-trim.rst`; others `runs/2026-12-27-gated-roots-eco-route.rst` |
+| routing layers | partitions M1-M5, top to M7, M8/M9 power | every level routed clean (sign-off `routing` and `lvs` pass at every level; `drc` passes in both partitions' own draws; the top's `drc` fails on 261 M4 width markers at the stage's supply vias on the kit's register files) | `runs/2026-12-27-top-repair-and-port-clocks.rst` |
+| static IR drop | 3% per rail (1% partitions, 2% top) | top-hat passes; stage 0.84% VDD, 0.90% VSS; top 1.72% VDD, 1.67% VSS (with the partitions' own power: 480.1 mW in all) | `runs/2026-12-27-top-repair-and-port-clocks.rst` |
 | size | about 124,000 cells, 72 SRAMs | 260,600 cells at first synthesis, 60 SRAMs (`CHORDS = 3`) | `runs/2026-12-25-first-synthesis.rst` |
 
 ## What is closed and open
@@ -65,9 +61,13 @@ Closed:
   top-level bench (`tb/morph_tb.sv`), eight runs, all passing under the sign-off command's
   `bench` check at every level; coverage (99.8% of lines and branches) in CI
 - full RTL (`rtl/`), with `CHORDS = 3` chosen from the first synthesis, and the second reset
-  distribution stage at every receiver. RTL freeze: the RTL is frozen at commit de56ca0, its last
-  change. Coverage passes in CI (99.8% of lines and branches), and every open sign-off miss below
-  has a physical cause in the clock trees, routing or grids, none in the RTL
+  distribution stage at every receiver. RTL freeze: the synthesised RTL is frozen at commit
+  de56ca0, its last change. At commit 0580224 the RTL checks (assertions) arm only after six cycles
+  of reset in a row, since the reset synchronisers' random start made the top's final netlist fail
+  gate-level simulation from one random start; the arming registers drive only assertions, which
+  synthesis removes, and the ten modules keep the same cells. Coverage passes in CI (99.8% of lines
+  and branches), and every open sign-off miss below has a physical cause in the clock trees,
+  routing or grids, none in the RTL
 - constraints by level and mode (`constraints/`), sign-off configurations (`signoff/`)
 - the flow from RTL to GDS for every level (`flow/`): scan stitched by location and again by
   clock leaf after the tree, the project's clock-tree hooks, the top's scripted H-tree and
@@ -90,8 +90,10 @@ Closed:
 - the stage's routing, layout and static drop: sign-off's `routing`, `lvs`, `drc`, `ir` and
   `electrical` pass on the stage routed with gated roots beside their gates, after a placement
   ECO at one SRAM's edge (`runs/2026-12-27-gated-roots-eco-route.rst`)
-- the top's setup: met at every corner in its sign-off, with the register cluster on the
-  top-hat partition's insertion; its SLVT share 25.93% after SLVT recovery (own check)
+- the top's timing and signal slew: setup (+2.8 ps at SS) and hold (+10.6 ps at FF) met in its
+  sign-off, with the register cluster on the top-hat partition's insertion and a second physical
+  ECO pass that repairs hold on the first pass's extracted clock splits; `electrical` passes;
+  SLVT share 25.43% and hold buffers 6.49% (own checks)
 - the project's own sign-off scripts (`checks/`, `checks/sim/`), each seen failing on a spoilt
   input, run by `make signoff` after the sign-off command, and run here on the routed levels
   (`make own-checks`: 15 pass, 8 fail, listed in the run record; every scan chain flushes and no
@@ -99,25 +101,26 @@ Closed:
 
 Open (each sign-off miss stands in `signoff/pending` with its figure):
 - the stage's timing: setup -63.7 ps at SS (49 endpoints; chord 2's delay buffer into its
-  extrema bank 1's write data, 60 um up that bank's channel), hold -55.0 ps at FF (43 endpoints)
-  and -9.3 ps at SS (7): the link receiver's port-fed registers, whose setup leaves a delay cell
-  no room. The stage's physical ECO, which would add hold cells and clock splits, no longer
-  stalls in its global route (the ECO session now takes the stage's layer adjustment and ends
-  with congestion left), but its detailed route did not converge (9,967 violations after 55
-  minutes, started three times after pins without access point), so the stage takes the Vt ECO
-  and a placement ECO only
+  extrema bank 1's write data), hold -55.0 ps at FF (43 endpoints) and -9.3 ps at SS (7): the link
+  receiver's port-fed registers, which the plain register tree clocks 49 to 67 ps after the mean
+  at SS. A physical ECO that gives the 76 port registers leaves of their own nearer the mean
+  (`flow/port_clock.tcl`, trial) brought them only about 20 ps nearer on extracted wires, and its
+  repair phase stopped with RSZ-0074 (a global route taken from the database that misses pins of
+  a net); the stage keeps its Vt and placement ECOs
 - the stage's clock slew (250.4 ps at TT on 76 register clock pins, chord 2's `buffer_b`
   registers behind their gate) and port-register skew (66.5 ps at SS against 44.4 ps)
-- the top: hold (-21.3 ps at FF on 24 endpoints, stage 3's ring output into the top's ring exit
-  registers; 4.0 ps on `scan_out[9]`); `drc` (261 markers of M4.W.3, M4 vertical widths
-  an even multiple of the minimum, from (1447.16, 17.18) um on, over stage 3's south-east corner,
-  not yet traced to their shapes); `clocks`: port-register skew 98.1 ps at SS against 44.4 ps,
-  since the cluster's scan chain ends on a register of the late branch (`u_return_station0.dn_last`
-  drives `scan_out[0]`); `levels`, which follows the stage's open run
-- flat timing over both levels (own check): setup -172.0 ps at SS at the top-hat partition's
+- the top: `clocks`, port-register skew 98.1 ps at SS against 44.4 ps. Its only `clk` registers on
+  port paths are its scan chain's ends, and the cluster's two branches (the top-hat partition's
+  insertion and the stage's) stand 180 ps apart with the mean between them. Ends moved to the mean
+  (`flow/scan_ends.tcl`, trial) made the port budgets count from them, and the stream inputs into
+  the top-hat partition then missed setup by 71.9 ps: they meet 400 ps only against an early
+  register. `drc`: 261 markers of M4.W.3 at pdngen's M4-M5 vias that land the stage's straps on
+  the register files' M4 supply bars, 0.096 um tall in the kit's LEF (four times M4's minimum
+  width); the stage's own drc draws held none of them. `levels` follows the stage's open run
+- flat timing over both levels (own check): setup -172.1 ps at SS at the top-hat partition's
   stream inputs, which the top's own sign-off meets: read flat, the top's port budgets count
   from the mean clock arrival of every register in the design, the stages' included, and the
-  top-hat partition's registers switch before it; hold -15.5 ps at SS and -33.7 ps at FF
+  top-hat partition's registers switch before it; hold -15.4 ps at SS and -32.0 ps at FF
 - insertion (739.9 ps at SS against 595) and skew (299.0 ps at SS, 205.1 ps at FF, against 100)
   over both levels; the H-tree tap spread passes (15.9 ps at SS, 10.5 ps at FF)
 - the top-hat partition's tree is about 205 ps shorter at SS than the stage's (257.2 against
