@@ -155,8 +155,10 @@ abstracts: $(addprefix abstract-,$(PARTITIONS))
 # scan and reset simulations.
 # The stage's physical ECO no longer stalls in its global route, but its
 # detailed route did not converge (9,967 violations after 55 minutes, in
-# its third start after pins without access point), so the stage takes the
-# Vt ECO and its placement ECO (ECO_MOVES in its configuration) only.
+# its third start after pins without access point), and a later trial with
+# a root phase routed clean and then stopped in its repair phase (RSZ-0074),
+# so the stage takes the Vt ECO and its placement ECO (ECO_MOVES in its
+# configuration) only.
 ECO_ROUTE_PARTITIONS ?= morph_tophat
 ECO_MOVE_PARTITIONS ?= morph_stage
 # The top's physical ECO runs twice: the first pass's hold repair reads the

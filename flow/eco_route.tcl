@@ -19,7 +19,9 @@
 # then times on extracted parasitics. In the top's first physical ECO the
 # splits ran in the repair phase, whose hold repair then read the split
 # clock nets without parasitics (EST-0027) and left the ring exit
-# registers at -21.3 ps of hold at FF in sign-off.
+# registers at -21.3 ps of hold at FF in sign-off. The top runs the ECO
+# twice instead (make signoff): a repair phase that follows a root phase in
+# a new session stopped with RSZ-0074 on the top and on the stage.
 set phase [expr { [info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "repair" }]
 set scan_ends [expr { [info exists ::env(ECO_SCAN_ENDS)] && [string trim $::env(ECO_SCAN_ENDS)] ne "" }]
 set split_first [expr { [info exists ::env(ECO_SPLIT_PHASE)] && $::env(ECO_SPLIT_PHASE) eq "root" }]
