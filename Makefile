@@ -153,13 +153,10 @@ abstracts: $(addprefix abstract-,$(PARTITIONS))
 # Full build of every level from a clean checkout, then the sign-off
 # command on each level, the project's own checks and the gate-level
 # scan and reset simulations.
-# The stage's physical ECO no longer stalls in its global route, but its
-# detailed route did not converge (9,967 violations after 55 minutes, in
-# its third start after pins without access point), and a later trial with
-# a root phase routed clean and then stopped in its repair phase (RSZ-0074),
-# so the stage takes the Vt ECO and its placement ECO (ECO_MOVES in its
-# configuration) only.
-ECO_ROUTE_PARTITIONS ?= morph_tophat
+# The stage takes its placement ECO (ECO_MOVES in its configuration) and
+# then its physical ECO, in a root phase (port-register leaves, SRAM clock
+# delays, clock splits) and a repair phase.
+ECO_ROUTE_PARTITIONS ?= morph_tophat morph_stage
 ECO_MOVE_PARTITIONS ?= morph_stage
 # The top's physical ECO runs twice: the first pass's hold repair reads the
 # nets of its own clock splits without parasitics (at the ring exit
@@ -169,8 +166,8 @@ ECO_MOVE_PARTITIONS ?= morph_stage
 TRIM_PARTITIONS ?= morph_tophat
 signoff:
 	$(MAKE) $(addprefix eco-,$(PARTITIONS))
-	$(MAKE) $(addprefix eco-route-,$(ECO_ROUTE_PARTITIONS))
 	$(MAKE) $(addprefix eco-move-,$(ECO_MOVE_PARTITIONS))
+	$(MAKE) $(addprefix eco-route-,$(ECO_ROUTE_PARTITIONS))
 	$(MAKE) $(addprefix trim-,$(TRIM_PARTITIONS))
 	$(MAKE) $(addprefix finish-,$(PARTITIONS))
 	$(MAKE) abstracts

@@ -86,6 +86,8 @@ export CTS_ROOT_DELAY_PS ?= 0
 export CTS_ROOT_DELAY_CELL ?= BUFx4_ASAP7_75t_L
 # The same on the routed database, in the physical ECO (flow/eco_route.tcl)
 export ECO_ROOT_DELAY_PS ?= 0
+# Delay cells in series at an SRAM's clock pin for ECO_SRAM_DELAYS (flow/sram_delay.tcl)
+export ECO_SRAM_DELAY_CELL ?= BUFx2_ASAP7_75t_R
 # SLVT recovery on the routed database (flow/vt_recover.tcl): share of cells
 # to reach, in percent, and the setup slack in ps that a swapped cell's paths keep
 export VT_RECOVER_PERCENT ?= 26

@@ -14,7 +14,8 @@
 #
 # The root phase also takes the scan chain ends of ECO_SCAN_ENDS
 # (flow/scan_ends.tcl), with ECO_PORT_CLOCK = 1 the port registers' leaves
-# of flow/port_clock.tcl, and with ECO_SPLIT_PHASE = root the splits of
+# of flow/port_clock.tcl, the SRAM clock delays of ECO_SRAM_DELAYS
+# (flow/sram_delay.tcl), and with ECO_SPLIT_PHASE = root the splits of
 # flow/eco_split.tcl: changes of the clock tree, which the repair phase
 # then times on extracted parasitics. In the top's first physical ECO the
 # splits ran in the repair phase, whose hold repair then read the split
@@ -26,8 +27,9 @@ set phase [expr { [info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "repair" 
 set scan_ends [expr { [info exists ::env(ECO_SCAN_ENDS)] && [string trim $::env(ECO_SCAN_ENDS)] ne "" }]
 set split_first [expr { [info exists ::env(ECO_SPLIT_PHASE)] && $::env(ECO_SPLIT_PHASE) eq "root" }]
 set port_clock [expr { [info exists ::env(ECO_PORT_CLOCK)] && $::env(ECO_PORT_CLOCK) == 1 }]
-if { $phase eq "root" && $::env(ECO_ROOT_DELAY_PS) <= 0 && !$scan_ends && !$split_first && !$port_clock } {
-  puts "No root delay, scan chain ends, port clocks or early splits asked; the database is left as it is."
+set sram_delays [expr { [info exists ::env(ECO_SRAM_DELAYS)] && [string trim $::env(ECO_SRAM_DELAYS)] ne "" }]
+if { $phase eq "root" && $::env(ECO_ROOT_DELAY_PS) <= 0 && !$scan_ends && !$split_first && !$port_clock && !$sram_delays } {
+  puts "No root delay, scan chain ends, port clocks, SRAM clock delays or early splits asked; the database is left as it is."
   exit 0
 }
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -141,12 +143,30 @@ if { $scan_ends } {
 if { $port_clock } {
   source $::env(FLOW_DIR)/port_clock.tcl
 }
+if { $sram_delays } {
+  source $::env(FLOW_DIR)/sram_delay.tcl
+}
 if { $split_first } {
   set_dont_use $::env(DONT_USE_CELLS)
   source $::env(FLOW_DIR)/eco_split.tcl
 }
 } elseif { $phase eq "repair" } {
 set_dont_use $::env(DONT_USE_CELLS)
+# ECO_REPAIR_PARASITICS = placement: the nets that repair changes get
+# placement estimates, and every other net keeps its extracted parasitics
+# (read again over the estimate), rather than the global router's routes,
+# some of whose guides miss pins of their nets. It was set against a stop
+# with GRT-0703 in the stage's port hold repair, which came from
+# remove_buffers instead (flow/port_hold.tcl), so it is not shown to be
+# needed; the stage's repair phase runs with it. The routes of the changed
+# nets are still made by the incremental global route below.
+if { [info exists ::env(ECO_REPAIR_PARASITICS)] && $::env(ECO_REPAIR_PARASITICS) eq "placement" } {
+  estimate_parasitics -placement
+  foreach corner { slow fast } {
+    read_spef -corner $corner $spef
+  }
+  utl::info FLW 1043 "Repair on extracted parasitics, with placement estimates for the nets that it changes."
+}
 # ECO_REPAIR_DESIGN = 0 leaves slew and capacitance to the splits: on the
 # stage, repair_design with the flow's margins put 124 buffers on nets that
 # sign-off's electrical check passes.
@@ -156,7 +176,16 @@ if { ![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN) != 0 }
 if { !$split_first } {
   source $::env(FLOW_DIR)/eco_split.tcl
 }
-repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
+# ECO_SETUP_SKIP_BUFFERING = 1 repairs setup by sizing and Vt alone. A
+# repair phase after a root phase stopped in its buffering with RSZ-0074
+# on the stage (net _32479_: a global route that reaches 1 of its 4 pins),
+# since the nets that the root phase left alone keep guides that no longer
+# match their pins.
+set setup_args {}
+if { [info exists ::env(ECO_SETUP_SKIP_BUFFERING)] && $::env(ECO_SETUP_SKIP_BUFFERING) == 1 } {
+  set setup_args -skip_buffering
+}
+repair_timing -setup -setup_margin 0 -skip_buffer_removal {*}$setup_args -verbose
 # The hold cells are freed for hold repair only: freed before
 # repair_design, they served as its slew buffers, and the top-hat
 # partition's dn_valid lost 275 ps in two HB1xp67 cells (setup -98.2 ps).
@@ -166,7 +195,18 @@ unset_dont_use [get_lib_cells */HB*]
 source $::env(FLOW_DIR)/port_hold.tcl
 port_hold_repair 5 5 {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
   HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# The port-fed endpoints that port_hold_repair left can't meet hold with
+# their setup kept. repair_timing keeps a pass's cells only if the worst
+# hold slack improves, so with them as the worst the stage's hold repair
+# kept 10 cells for 639 endpoints (worst -19.5 ps at u_receiver.arrived[2]).
+# Their hold checks are set aside while it runs, and restored after it.
+if { [llength $::port_hold_left] > 0 } {
+  set_false_path -hold -to $::port_hold_left
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+if { [llength $::port_hold_left] > 0 } {
+  unset_path_exceptions -hold -to $::port_hold_left
+}
 }
 
 # LEGALISATION OF WHAT CHANGED
@@ -203,9 +243,14 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [dict get $before $name] master location nets
-  if { $master ne [[$inst getMaster] getName] || $location ne [$inst getLocation] \
-         || $nets ne [instance_nets $inst] } {
+  if { $master ne [[$inst getMaster] getName] || $location ne [$inst getLocation] } {
     foreach net [concat $nets [instance_nets $inst]] { dict set reroute $net 1 }
+  } elseif { $nets ne [instance_nets $inst] } {
+    # Same cell at the same place: only the nets that it left or joined,
+    # not the 300 others of an SRAM whose clock pin moved to a new net
+    set now [instance_nets $inst]
+    foreach net $nets { if { $net ni $now } { dict set reroute $net 1 } }
+    foreach net $now { if { $net ni $nets } { dict set reroute $net 1 } }
   }
 }
 foreach name [dict keys $before] {

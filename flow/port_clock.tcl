@@ -9,8 +9,12 @@
 #
 # Here the port registers of each leaf net that lies more than
 # PORT_CLOCK_PS from the mean at SS move to a new leaf buffer of their own
-# (PORT_CLOCK_BUFFER, at their centre), whose input takes the tree net of
-# clk, within PORT_CLOCK_REACH um, that brings them nearest the mean.
+# (PORT_CLOCK_BUFFER), whose input takes the tree net of clk, within
+# PORT_CLOCK_REACH um, that brings them nearest the mean. The buffer
+# stands at that net's pin, so that the tree net takes one input pin and
+# no stub: in the first trial the buffers stood at their registers' centre,
+# and the stubs of 10 to 40 um from seven of them on one tree net delayed
+# the whole subtree below it by about 20 ps at SS.
 # Arrivals are midway between early and late, as sign-off reads them.
 source $::env(FLOW_DIR)/scan_lib.tcl
 source $::env(FLOW_DIR)/morph_top/clock_taps.tcl
@@ -92,7 +96,7 @@ proc port_clock_tree_points { slow } {
       lassign [$iterm getAvgXY] found x y
       if { !$found } { continue }
       set arrival [port_clock_mid [port_clock_sta_pin $iterm] $slow]
-      lappend points [list $net $arrival [expr { $x / double($micron) }] [expr { $y / double($micron) }]]
+      lappend points [list $net $arrival [expr { $x / double($micron) }] [expr { $y / double($micron) }] $x $y]
     }
   }
   return $points
@@ -101,6 +105,12 @@ proc port_clock_tree_points { slow } {
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set threshold $::env(PORT_CLOCK_PS)
+# PORT_CLOCK_BIAS_PS aims the new leaves that much before the mean, for
+# the wires of the new leaf nets, which have no parasitics here: in the
+# stage's trial without it, the worst port register read -20.3 ps from the
+# mean at SS in this step, and the port registers -3.0 to 42.9 ps once
+# extracted
+set bias [expr { [info exists ::env(PORT_CLOCK_BIAS_PS)] ? $::env(PORT_CLOCK_BIAS_PS) : 0 }]
 set reach $::env(PORT_CLOCK_REACH)
 set master [[ord::get_db] findMaster $::env(PORT_CLOCK_BUFFER)]
 if { $master eq "NULL" } {
@@ -137,32 +147,34 @@ dict for { leaf iterms } $leaves {
   }
   if { $driver eq "NULL" } { continue }
   set leaf_input [get_pins [[$driver getInst] getName]/A]
-  set wanted [expr { [port_clock_mid $leaf_input $slow] - $offset }]
+  set wanted [expr { [port_clock_mid $leaf_input $slow] - $offset - $bias }]
   set cx [expr { $sx / $count }]
   set cy [expr { $sy / $count }]
   set best {}
   foreach entry $tree {
-    lassign $entry net arrival nx ny
+    lassign $entry net arrival nx ny px py
     set distance [expr { abs($nx - $cx / double($micron)) + abs($ny - $cy / double($micron)) }]
     if { $distance > $reach } { continue }
-    # A stub from that point adds about 0.004 ps per square micron at SS
+    # The wire from that point adds about 0.004 ps per square micron at SS
     set cost [expr { abs($arrival + 0.004 * $distance ** 2 - $wanted) + 0.2 * $distance }]
     if { $best eq "" || $cost < [lindex $best 0] } {
-      set best [list $cost $net $arrival $distance]
+      set best [list $cost $net $arrival $distance $px $py]
     }
   }
   if { $best eq "" } {
     utl::warn FLW 1031 "Port registers of $leaf: no point of a tree net within $reach um."
     continue
   }
-  lassign $best cost net arrival distance
-  if { abs($arrival + 0.004 * $distance ** 2 - $wanted) > abs($offset) / 2.0 } {
+  lassign $best cost net arrival distance px py
+  # Half-way against the whole move asked, bias included: measured against
+  # the offset alone, a trial with a bias of 30 ps refused 11 of 23 leaves
+  if { abs($arrival + 0.004 * $distance ** 2 - $wanted) > abs($offset + $bias) / 2.0 } {
     utl::warn FLW 1032 [format "Port registers of %s: %.1f ps from the mean, and no tree net within %s um brings them half-way." \
       $leaf $offset $reach]
     continue
   }
   set buffer [odb::dbInst_create $block $master port_clock_leaf_$index]
-  $buffer setLocation $cx $cy
+  $buffer setLocation $px $py
   $buffer setPlacementStatus PLACED
   set new_net [odb::dbNet_create $block port_clock_net_$index]
   $new_net setSigType CLOCK
@@ -177,7 +189,8 @@ dict for { leaf iterms } $leaves {
   utl::info FLW 1033 [format "Port registers of %s (%d): %.1f ps from the mean at SS, now on %s from %s (%.1f um)." \
     $leaf $count $offset [$buffer getName] [$net getName] $distance]
 }
-estimate_parasitics -placement
+# The new nets have no parasitics yet; the others keep their extracted ones
+# (an estimate for all nets here read 68.3 ps where extraction read 47.5)
 set worst 0.0
 foreach iterm [port_clock_registers] {
   set pin [port_clock_sta_pin $iterm]
@@ -186,5 +199,5 @@ foreach iterm [port_clock_registers] {
     if { abs($off) > abs($worst) } { set worst $off }
   }
 }
-utl::info FLW 1034 [format "Port clock: %d registers on %d new leaves; the worst port register is now %.1f ps from the mean (placement parasitics)." \
+utl::info FLW 1034 [format "Port clock: %d registers on %d new leaves; the worst port register is now %.1f ps from the mean (new nets without wires)." \
   $moved $index $worst]

@@ -62,7 +62,28 @@ proc port_hold_insert { cell pin index x y } {
   return [get_full_name $inst]
 }
 
+# A trial cell goes by database edits: its loads back on its input net,
+# then the cell and its output net deleted. remove_buffers merges the two
+# nets, and the incremental global route then merges their routes, which
+# stopped with GRT-0703 on the stage's net11155, whose guides miss a pin.
+proc port_hold_remove { name } {
+  set inst [[ord::get_db_block] findInst $name]
+  if { $inst eq "NULL" } {
+    utl::error FLW 986 "Trial cell $name is not in the database."
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if { [$iterm getInst] eq $inst } { continue }
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
 proc port_hold_repair { hold_margin setup_margin cells } {
+  set ::port_hold_left {}
   set block [ord::get_db_block]
   set mended 0
   set left 0
@@ -82,11 +103,7 @@ proc port_hold_repair { hold_margin setup_margin cells } {
         set buffer [port_hold_insert $cell $target $index $x $y]
         set new_hold [get_property $pin slack_min]
         set new_setup [get_property $pin slack_max]
-        # remove_buffers with a name that matches nothing strips every buffer
-        if { [llength [get_cells -quiet $buffer]] != 1 } {
-          utl::error FLW 982 "Trial cell $buffer is not in the design."
-        }
-        remove_buffers [get_cells $buffer]
+        port_hold_remove $buffer
         # A cell on the port's branch may leave the endpoint's setup, set by
         # paths from inside, where it was: in the top-hat partition's ECO,
         # u_slave.head_data[22] had 4.4 ps of setup from s_axis_tvalid
@@ -117,6 +134,7 @@ proc port_hold_repair { hold_margin setup_margin cells } {
       incr mended
     } else {
       incr left
+      lappend ::port_hold_left $pin
       utl::warn FLW 981 [format "Port-fed endpoint %s keeps %.1f ps of hold (setup %.1f ps)." \
         $name $hold [get_property $pin slack_max]]
     }

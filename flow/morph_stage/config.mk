@@ -91,6 +91,34 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/drt_mend.tcl
 # them it rerouted 2,009 nets in under five minutes.
 export ECO_LAYER_ADJUSTMENT = 0.20
 export ECO_GRT_ALLOW_CONGESTION = 1
+# Root phase (make eco-route-morph_stage, after the placement ECO below).
+# The 76 port registers hang on the plain register tree, 49 to 67 ps after
+# the mean clock arrival at SS, where sign-off allows 44.4: new leaves from
+# the tree nets nearest the mean (flow/port_clock.tcl).
+export ECO_PORT_CLOCK = 1
+export PORT_CLOCK_PS = 20
+export PORT_CLOCK_REACH = 40
+export PORT_CLOCK_BUFFER = BUFx4_ASAP7_75t_SL
+# The SRAMs' write paths from the chord registers missed setup (chord 2's
+# extrema bank 1 by 63.7 ps at SS, its clock 200 ps ahead of the buffer_b
+# registers that feed it), while their read paths had 410 to 612 ps to
+# spare: their clocks come later by these amounts at SS (flow/sram_delay.tcl)
+export ECO_SRAM_DELAYS = u_column_pass.g_chord?2?.u_chord.u_extrema.g_bank?1?.u_sram.u_macro 80 \
+  u_column_pass.g_chord?1?.u_chord.u_extrema.g_bank?0?.u_sram.u_macro 60 \
+  u_column_pass.g_chord?1?.u_chord.u_extrema.g_bank?1?.u_sram.u_macro 25 \
+  u_column_pass.g_chord?2?.u_chord.u_extrema.g_bank?0?.u_sram.u_macro 25 \
+  u_column_pass.g_chord?0?.u_chord.u_extrema.g_bank?0?.u_sram.u_macro 25 \
+  u_column_pass.g_chord?0?.u_chord.u_extrema.g_bank?1?.u_sram.u_macro 25
+# Chord 2's buffer_b leaves reached 250.4 ps of clock slew at TT (limit 60):
+# split in the root phase, for clock pins over 66 ps at SS (60 at TT)
+export ECO_SPLIT_PHASE = root
+export ECO_SPLIT_CLOCK_SLEW = 66
+# Repair phase: sizing and Vt only for setup, on extracted parasitics with
+# placement estimates for the changed nets, and no repair_design
+# (flow/eco_route.tcl)
+export ECO_REPAIR_DESIGN = 0
+export ECO_SETUP_SKIP_BUFFERING = 1
+export ECO_REPAIR_PARASITICS = placement
 # The routed stage's detailed route left 26 violations at chord 1's extrema
 # bank 0 (FLOW_VARIANT s15): read_data[80], from the SRAM's pin on its east
 # edge to a hold cell under its south edge, was routed on M4 through the
