@@ -93,6 +93,10 @@ scan chain ends (trial)     ``morph_top``     physical ECO        -71.9     -2,3
 second repair pass          ``morph_top``     physical ECO (GR)   +18.6     0          +4.3       --             0       --
 port leaves (s16p, trial)   ``morph_stage``   ECO root (SPEF)     -72.9     --         -67.4      --             0       --
 second pass, sign-off       ``morph_top``     routed, sign-off    +2.8      0          +10.6      0              0       --
+SRAM delays at macro (s17)  ``morph_stage``   ECO root (SPEF)     -37.8     -548.6     -69.4      --             0       --
+leaves at tap pin (s17)     ``morph_stage``   ECO root (SPEF)     -37.5     -559.0     -58.8      --             0       --
+physical ECO (s17)          ``morph_stage``   routed, sign-off    -12.4     -50.4      -17.4      --             0       --
+top on the s17 views        ``morph_top``     routed, sign-off    +2.6      0          +11.3      0              0       --
 ==========================  ================  ==================  ========  =========  =========  =============  ======  ===========
 
 Area is the flow's design area (cells and macros) after repair; for the first syntheses it is the
@@ -144,6 +148,10 @@ Records:
 * ``2026-12-27-top-repair-and-port-clocks.rst``: the RTL checks' arming after a gate-level
   failure from a random start, the top's M4 width markers traced, the scan-chain-end trial at the
   top, the top's second physical ECO pass and sign-off, the stage's port-register leaves (trial)
+* ``2026-12-27-stage-port-leaves-and-sram-skew.rst``: the stage's physical ECO with port-register
+  leaves at the tree pin, SRAM clock delays and clock splits in a root phase, its repair phase's
+  three stops, the stage signed off again (clocks met), the top's ECO chain on the stage's new
+  views and its sign-off, the top's port registers traced
 
 Pictures of the placed levels: ``morph_stage_placed.png``, ``morph_tophat_placed.png``,
 ``morph_top_placed.png``; of the routed levels: ``morph_tophat_routed.png``,

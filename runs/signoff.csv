@@ -1,34 +1,34 @@
 name,figure,value
 morph_stage,bench_cycles,11555
 morph_stage,bench_row_cycles,64
-morph_stage,cell_area_um2,12010.8
+morph_stage,cell_area_um2,12046.4
 morph_stage,core_area_um2,47469.8
 morph_stage,die_area_um2,48464.3
 morph_stage,excepted_endpoints,140
 morph_stage,exceptions,12
-morph_stage,hold_slack_ns,-0.055008
+morph_stage,hold_slack_ns,-0.017353
 morph_stage,max_delays_ns,0.888
 morph_stage,period_ns,0.888
-morph_stage,power_mw,106.341
-morph_stage,setup_slack_ns,-0.063675
+morph_stage,power_mw,106.527
+morph_stage,setup_slack_ns,-0.012389
 morph_stage,synth_cells,62501
 morph_stage,timed_endpoints,79122
-morph_stage,wire_length_um,733622
+morph_stage,wire_length_um,734785
 morph_top,bench_cycles,11555
 morph_top,bench_row_cycles,64
-morph_top,cell_area_um2,338.154
+morph_top,cell_area_um2,338.241
 morph_top,core_area_um2,264841
 morph_top,die_area_um2,268734
 morph_top,excepted_endpoints,8
 morph_top,exceptions,12
-morph_top,hold_slack_ns,0.010623
+morph_top,hold_slack_ns,0.011282
 morph_top,max_delays_ns,0.888
 morph_top,period_ns,0.888
-morph_top,power_mw,480.148
-morph_top,setup_slack_ns,0.002768
+morph_top,power_mw,480.888
+morph_top,setup_slack_ns,0.002625
 morph_top,synth_cells,378
 morph_top,timed_endpoints,1566
-morph_top,wire_length_um,77537.8
+morph_top,wire_length_um,77495.3
 morph_tophat,bench_cycles,11555
 morph_tophat,bench_row_cycles,64
 morph_tophat,cell_area_um2,1864.49
