@@ -13,44 +13,47 @@ boundary for the whole engine.
 The design is not signed off. Every level is routed to GDS and has had a whole `signoff run` in
 both modes. The top-hat partition is signed off (`SIGNOFF PASS morph_tophat`, 27 checks; run
 again on 27 December with the RTL checks' new arming: `runs/2026-12-27-top-repair-and-port-clocks.rst`).
-The stage signs off OPEN (25 checks pass; setup -63.7 ps at SS, hold -55.0 ps at FF at the link
-receiver's port-fed registers, clock slew and port-register skew open:
-`runs/2026-12-27-gated-roots-eco-route.rst`, run again with the same figures). The top, after a
-second physical ECO pass on its extracted clock splits, now meets setup (+2.8 ps at SS) and hold
-(+10.6 ps at FF) in its sign-off, and `electrical`, `routing`, `lvs` and `ir` pass; `clocks` stays
-open on its port-register skew (98.1 ps at SS: the only top registers on port paths are its scan
+The stage signs off OPEN on `slack` alone (26 checks pass): after a physical ECO that gave its
+port registers leaves of their own near the mean clock arrival, delayed six SRAMs' clocks and
+split its long clock leaves, its clock slew (57.7 ps at TT) and port-register skew (42.8 ps at SS)
+pass, setup is -12.4 ps at SS on 9 endpoints and hold -17.4 ps at FF on 29, the link receiver's
+port-fed registers (`runs/2026-12-27-stage-port-leaves-and-sram-skew.rst`). The top, with its ECO chain run
+again on the stage's new views, meets setup (+2.6 ps at SS) and hold (+11.3 ps at FF) in its
+sign-off, and `electrical`, `routing`, `lvs` and `ir` pass; `clocks` stays open on its
+port-register skew (98.1 ps at SS: the only top registers on port paths are its scan
 chain's ends, on the cluster's two branches, and moving them to the mean made the stream inputs
 miss setup by 71.9 ps), `drc` on 261 M4 width markers now traced to the stage's supply vias on the
 kit's register files, and `levels` follows the stage's open run.
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/2026-12-27-top-repair-and-port-clocks.rst` (the
-top's second physical ECO pass, finish and GDS; `signoff run --record` on the three levels with
-the flow, RTL and configurations of commit e16d81a; own checks and gate-level simulations on those
-levels) and `runs/2026-12-27-gated-roots-eco-route.rst` (the stage routed as build `s15`, Vt ECO
-and placement ECO, finish and views; the top built from its synthesis step on those views, with
-its first physical ECO, trim and SLVT recovery); the top-hat partition's database is that of
-`runs/2026-12-26-hold-trim.rst`. Routed figures are sign-off's (`signoff run`, extracted
-parasitics) or the project's own checks (`make own-checks`, flat timing on each level's final
-netlist and SPEF). Estimates are named as such. The figures in this README come from the runs
-recorded up to commit a06f884.
+Figures come from the runs recorded in `runs/2026-12-27-stage-port-leaves-and-sram-skew.rst` (the
+stage's physical ECO on its routed build `s15`, finish and views; the top's ECO chain again on
+those views, finish and GDS; `signoff run --record` on the stage and the top with the flow, RTL
+and configurations of commit 35f8af0; own checks and gate-level simulations on the three levels)
+and, for the top-hat partition, `runs/2026-12-27-top-repair-and-port-clocks.rst` (its
+`signoff run --record` with commit e16d81a, on the database of `runs/2026-12-26-hold-trim.rst`).
+The stage's routed build `s15` and the top's routed database come from
+`runs/2026-12-27-gated-roots-eco-route.rst`. Routed figures are sign-off's (`signoff run`,
+extracted parasitics) or the project's own checks (`make own-checks`, flat timing on each level's
+final netlist and SPEF). Estimates are named as such. The figures in this README come from the
+runs recorded up to commit 63c44da.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C | 1.125 GHz (888 ps) | top-hat met (+2.5 ps); stage -63.7 ps (49 endpoints, chord 2's delay buffer into its extrema bank); top met (+2.8 ps); flat over both levels -172.1 ps (the top-hat partition's stream inputs against the flat design's mean clock arrival) | `runs/2026-12-27-top-repair-and-port-clocks.rst` |
-| hold | met at every corner | top-hat met (+7.5 ps at FF); stage -55.0 ps at FF (43 endpoints, the link receiver's port-fed registers) and -9.3 ps at SS (7); top met (+10.6 ps at FF); flat -15.4 ps at SS, -32.0 ps at FF | `runs/2026-12-27-top-repair-and-port-clocks.rst` |
+| main clock at SS, 0.63 V, 100 C | 1.125 GHz (888 ps) | top-hat met (+2.5 ps); stage -12.4 ps (9 endpoints, `step` into the input buffer's bank 2); top met (+2.6 ps); flat over both levels -170.0 ps (the top-hat partition's inputs against the flat design's mean clock arrival) | `runs/2026-12-27-stage-port-leaves-and-sram-skew.rst` |
+| hold | met at every corner | top-hat met (+7.5 ps at FF); stage -17.4 ps at FF (29 endpoints, the link receiver's port-fed registers), met at SS (+10.6 ps); top met (+11.3 ps at FF); flat -18.4 ps at SS, -29.8 ps at FF | `runs/2026-12-27-stage-port-leaves-and-sram-skew.rst` |
 | throughput | 4 pixels a cycle, 64 cycles a row | 64.00 cycles a row | sign-off `bench` at every level |
 | ring clock, modes | 250 MHz asynchronous; func and shift (200 MHz) | constrained in both modes at every level; sign-off's `sdc`, `constrained` and `crossings` pass at every level | `runs/2026-12-27-stage-grid-strays-gates.rst` |
-| stream and ring port budgets | 400 ps; 1.6 ns | in the SDCs; sign-off's port-register skew passes at the top-hat partition and misses at the stage (66.5 ps at SS against 44.4) and the top (98.1 ps, its scan chain's ends on the cluster's two branches); the top's stream inputs meet 400 ps against an early register, and miss by 71.9 ps against one at the cluster's mean (trial) | `runs/2026-12-27-top-repair-and-port-clocks.rst` |
-| H-tree tap spread | 30 ps | 15.9 ps at SS, 10.5 ps at FF (own check, routed) | `runs/2026-12-27-top-repair-and-port-clocks.rst` |
-| insertion, skew | 595 ps; 100 ps over both levels | insertion 739.9 ps at SS (miss), 508.6 ps at FF; skew 299.0 ps at SS, 205.1 ps at FF (misses; own checks, routed) | `runs/2026-12-27-top-repair-and-port-clocks.rst` |
-| hold buffers | under 10% of cell area | top-hat 1.88%, stage 2.17%, top 6.49% | `make own-checks`, `runs/2026-12-27-top-repair-and-port-clocks.rst` |
-| SLVT cells | at most 28% a level | top-hat 11.81%, stage 12.80%, top 25.43% | `make own-checks`, `runs/2026-12-27-top-repair-and-port-clocks.rst` |
-| utilisation | 53% in both partitions | stage 55.9%; top-hat 49.7% (widened for routing) | `make own-checks`, `runs/2026-12-27-top-repair-and-port-clocks.rst` |
+| stream and ring port budgets | 400 ps; 1.6 ns | in the SDCs; sign-off's port-register skew passes at the top-hat partition and the stage (42.8 ps at SS against 44.4) and misses at the top (98.1 ps, its scan chain's ends on the cluster's two branches); the top's stream inputs meet 400 ps against an early register, and miss by 71.9 ps against one at the cluster's mean (trial) | `runs/2026-12-27-stage-port-leaves-and-sram-skew.rst` |
+| H-tree tap spread | 30 ps | 15.9 ps at SS, 10.5 ps at FF (own check, routed) | `runs/2026-12-27-stage-port-leaves-and-sram-skew.rst` |
+| insertion, skew | 595 ps; 100 ps over both levels | insertion 741.4 ps at SS (miss), 505.8 ps at FF; skew 300.5 ps at SS, 202.3 ps at FF (misses; own checks, routed) | `runs/2026-12-27-stage-port-leaves-and-sram-skew.rst` |
+| hold buffers | under 10% of cell area | top-hat 1.88%, stage 2.42%, top 6.55% | `make own-checks`, `runs/2026-12-27-stage-port-leaves-and-sram-skew.rst` |
+| SLVT cells | at most 28% a level | top-hat 11.81%, stage 12.80%, top 25.78% | `make own-checks`, `runs/2026-12-27-stage-port-leaves-and-sram-skew.rst` |
+| utilisation | 53% in both partitions | stage 56.0%; top-hat 49.7% (widened for routing) | `make own-checks`, `runs/2026-12-27-stage-port-leaves-and-sram-skew.rst` |
 | top channels | at most 10 um | 9.984 um between partitions; 47.4 um free above the top-hat | `doc/spec.rst` |
-| routing layers | partitions M1-M5, top to M7, M8/M9 power | every level routed clean (sign-off `routing` and `lvs` pass at every level; `drc` passes in both partitions' own draws; the top's `drc` fails on 261 M4 width markers at the stage's supply vias on the kit's register files) | `runs/2026-12-27-top-repair-and-port-clocks.rst` |
-| static IR drop | 3% per rail (1% partitions, 2% top) | top-hat passes; stage 0.84% VDD, 0.90% VSS; top 1.72% VDD, 1.67% VSS (with the partitions' own power: 480.1 mW in all) | `runs/2026-12-27-top-repair-and-port-clocks.rst` |
+| routing layers | partitions M1-M5, top to M7, M8/M9 power | every level routed clean (sign-off `routing` and `lvs` pass at every level; `drc` passes in both partitions' own draws; the top's `drc` fails on 261 M4 width markers at the stage's supply vias on the kit's register files) | `runs/2026-12-27-stage-port-leaves-and-sram-skew.rst` |
+| static IR drop | 3% per rail (1% partitions, 2% top) | top-hat passes; stage 0.86% VDD, 0.92% VSS; top 1.73% VDD, 1.68% VSS (with the partitions' own power: 480.9 mW in all) | `runs/2026-12-27-stage-port-leaves-and-sram-skew.rst` |
 | size | about 124,000 cells, 72 SRAMs | 260,600 cells at first synthesis, 60 SRAMs (`CHORDS = 3`) | `runs/2026-12-25-first-synthesis.rst` |
 
 ## What is closed and open
@@ -87,44 +90,43 @@ Closed:
   parasitics): setup +2.5 ps at SS, hold +7.5 ps at FF, clock slew 23.7 ps at TT, signal slew
   0.298 ns at SS. Its database took two physical ECO rounds, each followed by a hold trim;
   `make signoff` runs one round and one trim, and has not been run from a clean checkout
-- the stage's routing, layout and static drop: sign-off's `routing`, `lvs`, `drc`, `ir` and
-  `electrical` pass on the stage routed with gated roots beside their gates, after a placement
-  ECO at one SRAM's edge (`runs/2026-12-27-gated-roots-eco-route.rst`)
-- the top's timing and signal slew: setup (+2.8 ps at SS) and hold (+10.6 ps at FF) met in its
+- the stage's routing, layout, static drop and clocks: sign-off's `routing`, `lvs`, `drc`, `ir`,
+  `electrical` and `clocks` pass on the stage after its physical ECO (port-register skew 42.8 ps
+  at SS against 44.4, clock slew 57.7 ps at TT against 60;
+  `runs/2026-12-27-stage-port-leaves-and-sram-skew.rst`)
+- the top's timing and signal slew: setup (+2.6 ps at SS) and hold (+11.3 ps at FF) met in its
   sign-off, with the register cluster on the top-hat partition's insertion and a second physical
   ECO pass that repairs hold on the first pass's extracted clock splits; `electrical` passes;
-  SLVT share 25.43% and hold buffers 6.49% (own checks)
+  SLVT share 25.78% and hold buffers 6.55% (own checks)
 - the project's own sign-off scripts (`checks/`, `checks/sim/`), each seen failing on a spoilt
   input, run by `make signoff` after the sign-off command, and run here on the routed levels
   (`make own-checks`: 15 pass, 8 fail, listed in the run record; every scan chain flushes and no
   control output is unknown after reset at every level)
 
 Open (each sign-off miss stands in `signoff/pending` with its figure):
-- the stage's timing: setup -63.7 ps at SS (49 endpoints; chord 2's delay buffer into its
-  extrema bank 1's write data), hold -55.0 ps at FF (43 endpoints) and -9.3 ps at SS (7): the link
-  receiver's port-fed registers, which the plain register tree clocks 49 to 67 ps after the mean
-  at SS. A physical ECO that gives the 76 port registers leaves of their own nearer the mean
-  (`flow/port_clock.tcl`, trial) brought them only about 20 ps nearer on extracted wires, and its
-  repair phase stopped with RSZ-0074 (a global route taken from the database that misses pins of
-  a net); the stage keeps its Vt and placement ECOs
-- the stage's clock slew (250.4 ps at TT on 76 register clock pins, chord 2's `buffer_b`
-  registers behind their gate) and port-register skew (66.5 ps at SS against 44.4 ps)
+- the stage's timing: hold -17.4 ps at FF on 29 endpoints, the link receiver's port-fed
+  registers, whose input budget leaves their delay cells no window (the cells take about three
+  times as long at SS as at FF, and the port hold repair left 33 endpoints with their setup
+  kept); setup -12.4 ps at SS on 9 endpoints (`step` into the input buffer's bank 2, after the
+  ECO's hold cells and routing)
 - the top: `clocks`, port-register skew 98.1 ps at SS against 44.4 ps. Its only `clk` registers on
   port paths are its scan chain's ends, and the cluster's two branches (the top-hat partition's
   insertion and the stage's) stand 180 ps apart with the mean between them. Ends moved to the mean
   (`flow/scan_ends.tcl`, trial) made the port budgets count from them, and the stream inputs into
   the top-hat partition then missed setup by 71.9 ps: they meet 400 ps only against an early
-  register. `drc`: 261 markers of M4.W.3 at pdngen's M4-M5 vias that land the stage's straps on
+  register. No top register stands within 80 ps of the mean (42 before it, 36 after it), and any
+  within 44.4 ps would become the budgets' reference, so the item needs the cluster's tree or the
+  top-hat partition's clock at the top planned again. `drc`: 261 markers of M4.W.3 at pdngen's M4-M5 vias that land the stage's straps on
   the register files' M4 supply bars, 0.096 um tall in the kit's LEF (four times M4's minimum
   width); the stage's own drc draws held none of them. `levels` follows the stage's open run
-- flat timing over both levels (own check): setup -172.1 ps at SS at the top-hat partition's
-  stream inputs, which the top's own sign-off meets: read flat, the top's port budgets count
+- flat timing over both levels (own check): setup -170.0 ps at SS at the top-hat partition's
+  inputs, which the top's own sign-off meets: read flat, the top's port budgets count
   from the mean clock arrival of every register in the design, the stages' included, and the
-  top-hat partition's registers switch before it; hold -15.4 ps at SS and -32.0 ps at FF
-- insertion (739.9 ps at SS against 595) and skew (299.0 ps at SS, 205.1 ps at FF, against 100)
+  top-hat partition's registers switch before it; hold -18.4 ps at SS and -29.8 ps at FF
+- insertion (741.4 ps at SS against 595) and skew (300.5 ps at SS, 202.3 ps at FF, against 100)
   over both levels; the H-tree tap spread passes (15.9 ps at SS, 10.5 ps at FF)
-- the top-hat partition's tree is about 205 ps shorter at SS than the stage's (257.2 against
-  461.9 ps of clock-tree path in the views). Root delay in the partition (trials of 90 ps at the
+- the top-hat partition's tree is about 206 ps shorter at SS than the stage's (257.2 against
+  463.6 ps of clock-tree path in the views). Root delay in the partition (trials of 90 ps at the
   tree and 180 ps on the routed partition) cost its port-fed registers their hold, so the top's
   cluster follows the top-hat partition instead
 - the top-hat partition's utilisation is 49.7% against 53%, and the area above it (47.4 um) misses
@@ -143,17 +145,19 @@ It runs `signoff run --only lock,design,bench` and `--only coverage` at every le
 flow of `morph_stage` through global placement with its placed-database and floorplan checks,
 and `signoff run --early` at every level, and ends with `N passed, N failed`.
 
-`make signoff` builds every level from a clean checkout to GDS (route, Vt ECO, the top-hat
-partition's physical ECO, the stage's placement ECO, the hold trim on the top-hat partition and
-the top, SLVT recovery on the top, finish, the partitions' views, then the top), runs `signoff run` on each level, the project's own checks
+`make signoff` builds every level from a clean checkout to GDS (route, Vt ECO, the stage's
+placement ECO, the partitions' physical ECOs, the hold trim on the top-hat partition and the top,
+SLVT recovery on the top, finish, the partitions' views, then the top with its physical ECO
+twice), runs `signoff run` on each level, the project's own checks
 (`make own-checks`) and the gate-level scan and reset simulations (`make scan-shift reset-xprop`).
 It takes several hours: the stage's detailed routing took 45 minutes on 10 threads, and each
 level's sign-off run from half an hour (the stage) to over an hour (the top).
 `make signoff` has not been run from a clean checkout. The recorded builds differ from it in
 three ways: the stage was routed on 10 threads, and its placement ECO names a hold cell of that
-route (the step stops if the cell is missing); the top's SLVT recovery ran twice (at 40 ps, then
-20 ps) where `make signoff` runs it once at 20 ps; and the top-hat partition took two physical
-ECO rounds where `make signoff` runs one.
+route (the step stops if the cell is missing); the top-hat partition took two physical ECO rounds
+where `make signoff` runs one; and the top's second physical ECO pass stopped after writing its
+database (a comment in its script was changed while it ran), so its chain went on from the trim
+by hand. The top's ECO chain otherwise ran as `make signoff` runs it, from its routed database.
 
 Other targets: `make synth-LEVEL`, `make place-LEVEL`, `make cts-LEVEL`, `make route-LEVEL`,
 `make eco-LEVEL`, `make eco-route-LEVEL`, `make eco-move-LEVEL`, `make trim-LEVEL`, `make vt-recover-LEVEL`, `make finish-LEVEL`, `make repair-LEVEL`, `make abstract-LEVEL`,
