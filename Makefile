@@ -56,8 +56,9 @@ $(call results,$(1))/5_3_fillcell.odb:
 
 # Physical ECO after the Vt swaps: repair that needs new or resized cells,
 # with the changed nets routed again. It reads and writes 5_route.odb. A
-# level with ECO_ROOT_DELAY_PS first gets its root delay in a phase of its
-# own, and is extracted again after it.
+# level with clock changes for the root phase (root delay, scan chain ends,
+# port-register leaves, SRAM clock delays, early splits: flow/eco_route.tcl)
+# gets them in a phase of its own, and is extracted again after it.
 eco-route-$(1): $(call results,$(1))/5_route.odb
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_route_extract \
 		ECO_SOURCE=5_route ECO_SPEF=5_5_eco_route.spef
