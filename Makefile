@@ -9,11 +9,14 @@ BUILD     ?= $(CURDIR)/build
 # goes on the command line. DFFHQx4 has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# Each level builds in a folder of its own, so levels run side by side.
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Each level builds in a folder of its own, so levels run side by side
+# (make -j2 runs the two partitions together). ORFS runs serially inside,
+# because its rules race under a parallel make. CORES_<level> sets a
+# level's thread count; NUM_CORES is the default.
+orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(BUILD)/$(1) \
-	NUM_CORES=$(NUM_CORES) \
+	NUM_CORES=$(or $(CORES_$(1)),$(NUM_CORES)) \
 	DONT_USE_CELLS='$(DONT_USE)' \
 	PARTITION_BUILD=$(BUILD)
 

@@ -110,14 +110,32 @@ global_route -start_incremental
 # MOVES
 # ECO_PHASE = move puts each instance of ECO_MOVES (name, x and y in um,
 # one triple an instance) at its new place for the legaliser, and routes
-# its nets again, with the nets of ECO_REROUTE_NETS.
+# its nets again, with the nets of ECO_REROUTE_NETS. The moves name cells
+# of one routed build: on another build (other threads, other sources) a
+# named cell may be missing or stand elsewhere. A move whose cell is
+# missing or further than ECO_MOVE_REACH um from its new place is skipped
+# with a warning, and with no move applied the reroute list is skipped too.
 set moved [dict create]
+set moves_applied 0
 if { $phase eq "move" } {
   set micron [$block getDbUnitsPerMicron]
+  set reach [expr { [info exists ::env(ECO_MOVE_REACH)] ? $::env(ECO_MOVE_REACH) : 20 }]
   foreach { name x y } $::env(ECO_MOVES) {
-    set inst [sta::sta_to_db_inst [get_cells $name]]
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      utl::warn FLW 977 "ECO move: no instance $name in this build; move skipped."
+      continue
+    }
+    lassign [$inst getLocation] old_x old_y
+    set distance [expr { hypot($old_x / double($micron) - $x, $old_y / double($micron) - $y) }]
+    if { $distance > $reach } {
+      utl::warn FLW 978 [format "ECO move: %s stands %.1f um from (%s, %s), over %s um; move skipped." \
+        $name $distance $x $y $reach]
+      continue
+    }
     $inst setLocation [expr { round($x * $micron) }] [expr { round($y * $micron) }]
     dict set moved [$inst getName] 1
+    incr moves_applied
     utl::info FLW 975 "ECO move: $name to ($x, $y) um."
   }
 } elseif { $phase eq "root" } {
@@ -258,13 +276,9 @@ foreach name [dict keys $before] {
     foreach net [lindex [dict get $before $name] 2] { dict set reroute $net 1 }
   }
 }
-# With ECO_REROUTE_ALL = 1 every signal and clock net is routed again on
-# its global-route guides. On the top-hat partition, 116 port hold cells
-# routed incrementally left 238 violations round the new cells after the
-# router's passes, and the mend's rounds then grew (692 violations, 9,480
-# nets in round 2), since the held wires of the neighbours leave the new
-# pins no room.
-if { $phase eq "move" && [info exists ::env(ECO_REROUTE_NETS)] } {
+if { $phase eq "move" && $moves_applied == 0 } {
+  utl::warn FLW 979 "ECO move: no move applied; ECO_REROUTE_NETS skipped."
+} elseif { $phase eq "move" && [info exists ::env(ECO_REROUTE_NETS)] } {
   # Names as the database spells them, backslashes included
   foreach name [split [string trim $::env(ECO_REROUTE_NETS)]] {
     if { $name eq "" } { continue }
@@ -275,6 +289,12 @@ if { $phase eq "move" && [info exists ::env(ECO_REROUTE_NETS)] } {
     dict set reroute [$net getName] 1
   }
 }
+# With ECO_REROUTE_ALL = 1 every signal and clock net is routed again on
+# its global-route guides. On the top-hat partition, 116 port hold cells
+# routed incrementally left 238 violations round the new cells after the
+# router's passes, and the mend's rounds then grew (692 violations, 9,480
+# nets in round 2), since the held wires of the neighbours leave the new
+# pins no room.
 if { $phase eq "repair" && [info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) == 1 } {
   foreach net [$block getNets] {
     if { ![$net isSpecial] } { dict set reroute [$net getName] 1 }

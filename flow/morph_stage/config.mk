@@ -102,8 +102,12 @@ export PORT_CLOCK_BUFFER = BUFx4_ASAP7_75t_SL
 # The SRAMs' write paths from the chord registers missed setup (chord 2's
 # extrema bank 1 by 63.7 ps at SS, its clock 200 ps ahead of the buffer_b
 # registers that feed it), while their read paths had 410 to 612 ps to
-# spare: their clocks come later by these amounts at SS (flow/sram_delay.tcl)
+# spare: their clocks come later by these amounts at SS (flow/sram_delay.tcl).
+# The input buffer's bank 2 then missed setup by 12.4 ps at SS on ce_in from
+# step (runs/2026-12-27-stage-port-leaves-and-sram-skew.rst), with 128 ps of
+# hold at FF on its write inputs: 25 ps later.
 export ECO_SRAM_DELAYS = u_column_pass.g_chord?2?.u_chord.u_extrema.g_bank?1?.u_sram.u_macro 80 \
+  u_input_buffer.g_bank?2?.u_sram.u_macro 25 \
   u_column_pass.g_chord?1?.u_chord.u_extrema.g_bank?0?.u_sram.u_macro 60 \
   u_column_pass.g_chord?1?.u_chord.u_extrema.g_bank?1?.u_sram.u_macro 25 \
   u_column_pass.g_chord?2?.u_chord.u_extrema.g_bank?0?.u_sram.u_macro 25 \
