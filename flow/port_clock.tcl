@@ -110,7 +110,20 @@ set threshold $::env(PORT_CLOCK_PS)
 # stage's trial without it, the worst port register read -20.3 ps from the
 # mean at SS in this step, and the port registers -3.0 to 42.9 ps once
 # extracted
-set bias [expr { [info exists ::env(PORT_CLOCK_BIAS_PS)] ? $::env(PORT_CLOCK_BIAS_PS) : 0 }]
+# PORT_CLOCK_BIAS_CELLS, if set, limits the bias to leaves with a register
+# whose instance matches one of its patterns: input-fed registers gain hold
+# from an earlier clock, while the sender's lose output hold.
+set ::port_clock_bias_all [expr { [info exists ::env(PORT_CLOCK_BIAS_PS)] ? $::env(PORT_CLOCK_BIAS_PS) : 0 }]
+set ::port_clock_bias_cells [expr { [info exists ::env(PORT_CLOCK_BIAS_CELLS)] ? $::env(PORT_CLOCK_BIAS_CELLS) : "*" }]
+proc port_clock_bias { iterms } {
+  foreach iterm $iterms {
+    set name [[$iterm getInst] getName]
+    foreach pattern $::port_clock_bias_cells {
+      if { [string match $pattern $name] } { return $::port_clock_bias_all }
+    }
+  }
+  return 0
+}
 set reach $::env(PORT_CLOCK_REACH)
 set master [[ord::get_db] findMaster $::env(PORT_CLOCK_BUFFER)]
 if { $master eq "NULL" } {
@@ -139,7 +152,8 @@ dict for { leaf iterms } $leaves {
   }
   set count [llength $iterms]
   set offset [expr { $sum / $count - $mean }]
-  if { abs($offset) <= $threshold } { continue }
+  set bias [port_clock_bias $iterms]
+  if { abs($offset + $bias) <= $threshold } { continue }
   set leaf_net [$block findNet $leaf]
   set driver "NULL"
   foreach iterm [$leaf_net getITerms] {
@@ -169,8 +183,8 @@ dict for { leaf iterms } $leaves {
   # Half-way against the whole move asked, bias included: measured against
   # the offset alone, a trial with a bias of 30 ps refused 11 of 23 leaves
   if { abs($arrival + 0.004 * $distance ** 2 - $wanted) > abs($offset + $bias) / 2.0 } {
-    utl::warn FLW 1032 [format "Port registers of %s: %.1f ps from the mean, and no tree net within %s um brings them half-way." \
-      $leaf $offset $reach]
+    utl::warn FLW 1032 [format "Port registers of %s: %.1f ps from the mean, aimed %.1f ps before it, and no tree net within %s um brings them half-way." \
+      $leaf $offset $bias $reach]
     continue
   }
   set buffer [odb::dbInst_create $block $master port_clock_leaf_$index]
@@ -186,8 +200,8 @@ dict for { leaf iterms } $leaves {
   }
   incr index
   incr moved $count
-  utl::info FLW 1033 [format "Port registers of %s (%d): %.1f ps from the mean at SS, now on %s from %s (%.1f um)." \
-    $leaf $count $offset [$buffer getName] [$net getName] $distance]
+  utl::info FLW 1033 [format "Port registers of %s (%d): %.1f ps from the mean at SS, aimed %.1f ps before it, now on %s from %s (%.1f um)." \
+    $leaf $count $offset $bias [$buffer getName] [$net getName] $distance]
 }
 # The new nets have no parasitics yet; the others keep their extracted ones
 # (an estimate for all nets here read 68.3 ps where extraction read 47.5)
