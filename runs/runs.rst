@@ -97,6 +97,10 @@ SRAM delays at macro (s17)  ``morph_stage``   ECO root (SPEF)     -37.8     -548
 leaves at tap pin (s17)     ``morph_stage``   ECO root (SPEF)     -37.5     -559.0     -58.8      --             0       --
 physical ECO (s17)          ``morph_stage``   routed, sign-off    -12.4     -50.4      -17.4      --             0       --
 top on the s17 views        ``morph_top``     routed, sign-off    +2.6      0          +11.3      0              0       --
+clean checkout (be5939b)    ``morph_stage``   global route (GR)   -120.9    --         -48.8      0              --      --
+clean checkout (be5939b)    ``morph_stage``   detailed route      --        --         --         --             6       --
+clean checkout, mend 1-2    ``morph_stage``   detailed route      --        --         --         --             7       --
+clean checkout (be5939b)    ``morph_tophat``  detailed route      --        --         --         --             0       --
 ==========================  ================  ==================  ========  =========  =========  =============  ======  ===========
 
 Area is the flow's design area (cells and macros) after repair; for the first syntheses it is the
@@ -152,6 +156,9 @@ Records:
   leaves at the tree pin, SRAM clock delays and clock splits in a root phase, its repair phase's
   three stops, the stage signed off again (clocks met), the top's ECO chain on the stage's new
   views and its sign-off, the top's port registers traced
+* ``2026-12-28-clean-checkout-build.rst``: the first ``make signoff`` from a clean checkout, cut
+  off in the stage's detailed route (6 violations after 15 passes, 7 after two mend rounds), and a
+  dry run of port-register leaves aimed early for the link receiver
 
 Pictures of the placed levels: ``morph_stage_placed.png``, ``morph_tophat_placed.png``,
 ``morph_top_placed.png``; of the routed levels: ``morph_tophat_routed.png``,

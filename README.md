@@ -37,7 +37,9 @@ The stage's routed build `s15` and the top's routed database come from
 `runs/2026-12-27-gated-roots-eco-route.rst`. Routed figures are sign-off's (`signoff run`,
 extracted parasitics) or the project's own checks (`make own-checks`, flat timing on each level's
 final netlist and SPEF). Estimates are named as such. The figures in this README come from the
-runs recorded up to commit 63c44da.
+runs recorded up to commit 63c44da. The first `make signoff` from a clean checkout (commit be5939b)
+was cut off before any level's sign-off; its step figures are in
+`runs/2026-12-28-clean-checkout-build.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -89,7 +91,8 @@ Closed:
 - the top-hat partition: `SIGNOFF PASS morph_tophat` (27 checks, both modes, extracted
   parasitics): setup +2.5 ps at SS, hold +7.5 ps at FF, clock slew 23.7 ps at TT, signal slew
   0.298 ns at SS. Its database took two physical ECO rounds, each followed by a hold trim;
-  `make signoff` runs one round and one trim, and has not been run from a clean checkout
+  `make signoff` runs one round and one trim, and its first run from a clean checkout was cut off
+  before the top-hat partition's physical ECO
 - the stage's routing, layout, static drop and clocks: sign-off's `routing`, `lvs`, `drc`, `ir`,
   `electrical` and `clocks` pass on the stage after its physical ECO (port-register skew 42.8 ps
   at SS against 44.4, clock slew 57.7 ps at TT against 60;
@@ -134,6 +137,10 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
 - the engine is about twice the planned cell count even at the smallest accepted `CHORDS`
 - mutant survivors, listed in the run records
 - no target writes the top's own LEF and Liberty
+- `make signoff` from a clean checkout: its first run was cut off in the stage's detailed route,
+  whose last 7 violations (input bank 3's east edge on M4, supply-strap spacings on M3 by chord 0's
+  banks, one M2 short) the mend did not clear in two rounds
+  (`runs/2026-12-28-clean-checkout-build.rst`)
 
 ## Running it
 
@@ -150,14 +157,23 @@ placement ECO, the partitions' physical ECOs, the hold trim on the top-hat parti
 SLVT recovery on the top, finish, the partitions' views, then the top with its physical ECO
 twice), runs `signoff run` on each level, the project's own checks
 (`make own-checks`) and the gate-level scan and reset simulations (`make scan-shift reset-xprop`).
-It takes several hours: the stage's detailed routing took 45 minutes on 10 threads, and each
-level's sign-off run from half an hour (the stage) to over an hour (the top).
-`make signoff` has not been run from a clean checkout. The recorded builds differ from it in
-three ways: the stage was routed on 10 threads, and its placement ECO names a hold cell of that
-route (the step stops if the cell is missing); the top-hat partition took two physical ECO rounds
-where `make signoff` runs one; and the top's second physical ECO pass stopped after writing its
-database (a comment in its script was changed while it ran), so its chain went on from the trim
-by hand. The top's ECO chain otherwise ran as `make signoff` runs it, from its routed database.
+It takes several hours. The two partitions build side by side under `make -j2`, each with its own
+thread count (`CORES_<level>`, `NUM_CORES` by default), for instance
+
+    make -j2 signoff CORES_morph_stage=10 CORES_morph_tophat=4 NUM_CORES=14
+
+Its first run from a clean checkout (commit be5939b, `runs/2026-12-28-clean-checkout-build.rst`)
+was cut off with its session in the stage's detailed route: after 15 passes (about 1 h 40 min on
+10 threads) 6 violations were left, and the mend's first two rounds (about 40 minutes each)
+ended with 7 at the same places; no level reached `signoff run` in it. The recorded builds
+differ from `make signoff` in three ways: the stage was routed on 10 threads, and its placement
+ECO names a hold cell of that route (on another build a move whose cell is missing or elsewhere
+is now skipped with a warning); the top-hat partition took two physical ECO rounds where `make
+signoff` runs one; and the top's second physical ECO pass stopped after writing its database (a
+comment in its script was changed while it ran), so its chain went on from the trim by hand. The
+top's ECO chain otherwise ran as `make signoff` runs it, from its routed database. `make signoff`
+is not resumable: its ECO steps rewrite `5_route.odb` in place, so a cut-off run goes on by the
+level targets below, in the order of its recipe.
 
 Other targets: `make synth-LEVEL`, `make place-LEVEL`, `make cts-LEVEL`, `make route-LEVEL`,
 `make eco-LEVEL`, `make eco-route-LEVEL`, `make eco-move-LEVEL`, `make trim-LEVEL`, `make vt-recover-LEVEL`, `make finish-LEVEL`, `make repair-LEVEL`, `make abstract-LEVEL`,
