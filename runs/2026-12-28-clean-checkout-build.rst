@@ -7,9 +7,9 @@ on a fresh machine, with an empty build folder, from a clean clone of commit be5
 
     make -j2 signoff CORES_morph_stage=10 CORES_morph_tophat=4 NUM_CORES=14
 
-The session ended before the stage's detailed routing was done, so this record gives the run's
-figures up to there. No level reached ``signoff run`` in it; the sign-off figures in the README
-still come from the earlier builds.
+The session ended while the stage's Vt ECO ran, just after its detailed route, so this record
+gives the run's figures up to there. No level reached ``signoff run`` in it; the sign-off figures
+in the README still come from the earlier builds.
 
 What changed for the run (commit be5939b)
 -----------------------------------------
@@ -43,7 +43,7 @@ floorplan              2 min                   1 min 20 s
 global placement       7 min 19 s              48 s
 tree                   6 min 56 s              1 min 54 s
 global route           23 min 1 s              5 min 30 s
-detailed route         over 4 h 20 min         61 min 6 s
+detailed route         4 h 36 min 34 s         61 min 6 s
 =====================  ======================  =====================
 
 The CI check above ran alongside for the first 30 minutes, during the stage's placement and
@@ -68,14 +68,18 @@ in its three rounds.
 Detailed route, 10 threads: 38,566 violations after the first pass (15 min 46 s), 8,400, 6,895,
 1,242, 646, then 6 after pass 15, about 1 h 40 min in all. The mend (``flow/drt_mend.tcl``) then
 removed the wires of 944 nets round those 6 and routed them again (about 40 minutes, 7 left),
-and in its second round 962 nets (about 40 minutes, 7 left again, at the same places); its third
-round was running when the session ended. The 7 are:
+and in its second round 962 nets (about 40 minutes, 7 left again, at the same places); the third
+round (962 nets) ended with 10, and the step went on with a warning (FLW-963) at 02:33 UTC, 4 h
+36 min after it started. The 7 after the second round are:
 
 - two at input bank 3's east edge on M4 (``net7253`` spacing and ``net7249`` short against
   the macro, ``u_column_pass.u_input_buffer.g_bank[3].u_sram.u_macro``, at x = 164.2 um);
 - four M3 spacings to the supply straps (VSS at x = 147.2 um against chord 0's ``bank_1[108]``
   twice and ``bank_3[101]``; VDD at x = 158.2 um against ``net9105``);
 - one M2 short between chord 0's ``bank_0[50]`` and ``net11209`` at (125.0, 68.6) um.
+
+The third round kept these and added three M3 spacings: ``_32746_`` to VSS twice at x = 147.2 um,
+and ``net12444`` against input bank 2's macro at (136.3, 75.3) um.
 
 The earlier build ``s15`` (10 threads as well) ended its 15 passes with 3 violations after 45
 minutes, and its mend went from 3 to 26 in three rounds, all at chord 1's extrema bank 0, where a
@@ -102,8 +106,8 @@ it has not run in an ECO.
 Left open
 ---------
 
-- The run was cut off with the session: its stage stands at the mend's third round, the top-hat
-  partition after its Vt ECO, and the top not started. Neither partition has its physical ECO,
+- The run was cut off with the session: its stage stands in its Vt ECO (routed and filled, 10
+  router violations), the top-hat partition after its Vt ECO, and the top not started. Neither partition has its physical ECO,
   views or sign-off from this run.
 - ``make signoff`` is not resumable: its ECO steps read and write ``5_route.odb`` in place, so a
   second ``make signoff`` on this build folder would repeat the Vt ECO. The chain goes on by its

@@ -100,6 +100,7 @@ top on the s17 views        ``morph_top``     routed, sign-off    +2.6      0   
 clean checkout (be5939b)    ``morph_stage``   global route (GR)   -120.9    --         -48.8      0              --      --
 clean checkout (be5939b)    ``morph_stage``   detailed route      --        --         --         --             6       --
 clean checkout, mend 1-2    ``morph_stage``   detailed route      --        --         --         --             7       --
+clean checkout, mend 3      ``morph_stage``   detailed route      --        --         --         --             10      --
 clean checkout (be5939b)    ``morph_tophat``  detailed route      --        --         --         --             0       --
 ==========================  ================  ==================  ========  =========  =========  =============  ======  ===========
 
@@ -157,7 +158,7 @@ Records:
   three stops, the stage signed off again (clocks met), the top's ECO chain on the stage's new
   views and its sign-off, the top's port registers traced
 * ``2026-12-28-clean-checkout-build.rst``: the first ``make signoff`` from a clean checkout, cut
-  off in the stage's detailed route (6 violations after 15 passes, 7 after two mend rounds), and a
+  off in the stage's Vt ECO (6 violations after 15 passes, 10 after three mend rounds), and a
   dry run of port-register leaves aimed early for the link receiver
 
 Pictures of the placed levels: ``morph_stage_placed.png``, ``morph_tophat_placed.png``,
