@@ -7,7 +7,7 @@ on a fresh machine, with an empty build folder, from a clean clone of commit be5
 
     make -j2 signoff CORES_morph_stage=10 CORES_morph_tophat=4 NUM_CORES=14
 
-The session ended while the stage's Vt ECO ran, just after its detailed route, so this record
+The session ended in the stage's placement ECO, just after its detailed route, so this record
 gives the run's figures up to there. No level reached ``signoff run`` in it; the sign-off figures
 in the README still come from the earlier builds.
 
@@ -81,6 +81,12 @@ round (962 nets) ended with 10, and the step went on with a warning (FLW-963) at
 The third round kept these and added three M3 spacings: ``_32746_`` to VSS twice at x = 147.2 um,
 and ``net12444`` against input bank 2's macro at (136.3, 75.3) um.
 
+The Vt ECO (1,303 endpoints with setup misses before it) left setup at -40.5 ps at SS into chord
+1's ``u_forward`` ``head[48]`` registers and hold at -45.0 ps at FF into the link receiver's
+``arrived[26]`` (flow's timer on the extracted SPEF; RSZ-0062). The placement ECO then found no
+``hold14266`` in this build and skipped its move and reroute list with the new warnings (FLW-977,
+FLW-979), where before the step would have stopped. The run was cut off in that step's routing.
+
 The earlier build ``s15`` (10 threads as well) ended its 15 passes with 3 violations after 45
 minutes, and its mend went from 3 to 26 in three rounds, all at chord 1's extrema bank 0, where a
 placement ECO then moved one hold cell (``ECO_MOVES``); the build before it (12 threads) kept its
@@ -106,8 +112,9 @@ it has not run in an ECO.
 Left open
 ---------
 
-- The run was cut off with the session: its stage stands in its Vt ECO (routed and filled, 10
-  router violations), the top-hat partition after its Vt ECO, and the top not started. Neither partition has its physical ECO,
+- The run was cut off with the session: its stage stands in its placement ECO (routed, filled and
+  Vt-swapped, 10 router violations), the top-hat partition after its Vt ECO, and the top not
+  started. Neither partition has its physical ECO,
   views or sign-off from this run.
 - ``make signoff`` is not resumable: its ECO steps read and write ``5_route.odb`` in place, so a
   second ``make signoff`` on this build folder would repeat the Vt ECO. The chain goes on by its

@@ -158,7 +158,7 @@ Records:
   three stops, the stage signed off again (clocks met), the top's ECO chain on the stage's new
   views and its sign-off, the top's port registers traced
 * ``2026-12-28-clean-checkout-build.rst``: the first ``make signoff`` from a clean checkout, cut
-  off in the stage's Vt ECO (6 violations after 15 passes, 10 after three mend rounds), and a
+  off in the stage's placement ECO (6 violations after 15 passes, 10 after three mend rounds), and a
   dry run of port-register leaves aimed early for the link receiver
 
 Pictures of the placed levels: ``morph_stage_placed.png``, ``morph_tophat_placed.png``,

@@ -137,7 +137,7 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
 - the engine is about twice the planned cell count even at the smallest accepted `CHORDS`
 - mutant survivors, listed in the run records
 - no target writes the top's own LEF and Liberty
-- `make signoff` from a clean checkout: its first run was cut off in the stage's Vt ECO; the
+- `make signoff` from a clean checkout: its first run was cut off in the stage's placement ECO; the
   stage's detailed route left 10 violations (input banks 2 and 3's edges on M3 and M4,
   supply-strap spacings on M3 by chord 0's banks, one M2 short) that the mend did not clear in
   three rounds
@@ -164,7 +164,7 @@ thread count (`CORES_<level>`, `NUM_CORES` by default), for instance
     make -j2 signoff CORES_morph_stage=10 CORES_morph_tophat=4 NUM_CORES=14
 
 Its first run from a clean checkout (commit be5939b, `runs/2026-12-28-clean-checkout-build.rst`)
-was cut off with its session in the stage's Vt ECO: after 15 passes (about 1 h 40 min on 10
+was cut off with its session in the stage's placement ECO: after 15 passes (about 1 h 40 min on 10
 threads) the stage's detailed route left 6 violations, and the mend's three rounds (about 40
 minutes each) ended with 7, 7 and 10; no level reached `signoff run` in it. The recorded builds
 differ from `make signoff` in three ways: the stage was routed on 10 threads, and its placement
