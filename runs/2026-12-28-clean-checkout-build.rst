@@ -85,7 +85,8 @@ The Vt ECO (1,303 endpoints with setup misses before it) left setup at -40.5 ps 
 1's ``u_forward`` ``head[48]`` registers and hold at -45.0 ps at FF into the link receiver's
 ``arrived[26]`` (flow's timer on the extracted SPEF; RSZ-0062). The placement ECO then found no
 ``hold14266`` in this build and skipped its move and reroute list with the new warnings (FLW-977,
-FLW-979), where before the step would have stopped. The run was cut off in that step's routing.
+FLW-979), where before the step would have stopped. The run was stopped in that step's routing as the session ended; the stage's ``5_route.odb`` is the
+Vt ECO's.
 
 The earlier build ``s15`` (10 threads as well) ended its 15 passes with 3 violations after 45
 minutes, and its mend went from 3 to 26 in three rounds, all at chord 1's extrema bank 0, where a
@@ -112,7 +113,7 @@ it has not run in an ECO.
 Left open
 ---------
 
-- The run was cut off with the session: its stage stands in its placement ECO (routed, filled and
+- The run was stopped with the session: its stage stands in its placement ECO (routed, filled and
   Vt-swapped, 10 router violations), the top-hat partition after its Vt ECO, and the top not
   started. Neither partition has its physical ECO,
   views or sign-off from this run.
