@@ -36,7 +36,7 @@ place:     $(addprefix place-,$(LEVELS))
 STAGES := synth floorplan place cts route finish
 
 define level_rules
-.PHONY: $(addsuffix -$(1),$(STAGES)) repair-$(1) eco-$(1) eco-route-$(1) eco-move-$(1) trim-$(1) vt-recover-$(1) clean-$(1) abstract-$(1) check-floorplan-$(1) layout-$(1)
+.PHONY: $(addsuffix -$(1),$(STAGES)) repair-$(1) supply-vias-$(1) eco-$(1) eco-route-$(1) eco-move-$(1) trim-$(1) vt-recover-$(1) clean-$(1) abstract-$(1) check-floorplan-$(1) layout-$(1)
 $(foreach stage,$(STAGES),$(stage)-$(1): $(if $(filter morph_top,$(1)),abstracts)
 	$$(call orfs,$(1)) $(stage)
 )
@@ -112,6 +112,13 @@ vt-recover-$(1): $(call results,$(1))/5_route.odb
 		VT_RECOVER_PHASE=choose CORNERS=slow
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/vt_recover.tcl RUN_LOG_NAME_STEM=5_7_vt_apply VT_RECOVER_PHASE=apply
 	rm -f $(call results,$(1))/5_7_vt.spef
+
+# Supply via heights (flow/pdn_via_height.tcl) on a routed database whose
+# grid was built before the floorplan's POST_PDN_TCL hook had them. It
+# reads and writes 5_route.odb; no wire or cell moves.
+supply-vias-$(1): $(call results,$(1))/5_route.odb
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/pdn_via_height.tcl RUN_LOG_NAME_STEM=5_8_supply_vias \
+		PDN_VIA_DB=$$(abspath $(call results,$(1))/5_route.odb)
 
 clean-$(1):
 	rm -rf $(BUILD)/$(1)

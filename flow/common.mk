@@ -53,6 +53,9 @@ export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
 export MACRO_PLACE_HALO = 2.16 2.16
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/keepouts.tcl
+# Supply vias whose M4 would be an even multiple of M4's minimum width
+# (M4.W.3) are made one width lower, inside the bar they land on.
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_via_height.tcl
 # Placement density allowed in the bank pin channels during global placement
 export CHANNEL_DENSITY ?= 10
 # Buffers that split nets loading banks in several pin channels
