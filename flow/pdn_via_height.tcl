@@ -52,7 +52,7 @@ proc pdn_via_height::run { block } {
     }
     set array_height [expr { $rows * $cut + ($rows - 1) * $spacing }]
     if { $array_height + 2 * $enclosure > $new_height } {
-      utl::warn FLW 1040 "Supply via [$via getName]: no cut row fits in [expr { $new_height / double($dbu) }] um of M4; left as it is."
+      utl::warn FLW 1050 "Supply via [$via getName]: no cut row fits in [expr { $new_height / double($dbu) }] um of M4; left as it is."
       continue
     }
     set old_rows [$params getNumCutRows]
@@ -67,12 +67,12 @@ proc pdn_via_height::run { block } {
       }
     }
     if { [lindex $m4_box 1] - [lindex $m4_box 0] != $new_height } {
-      utl::error FLW 1041 "Supply via [$via getName]: M4 came out as $m4_box, not $new_height dbu tall."
+      utl::error FLW 1051 "Supply via [$via getName]: M4 came out as $m4_box, not $new_height dbu tall."
     }
-    utl::info FLW 1042 "Supply via [$via getName]: M4 [expr { $height / double($dbu) }] um tall with $old_rows cut rows, now [expr { $new_height / double($dbu) }] um with $rows (M4 from [lindex $m4_box 0] to [lindex $m4_box 1] dbu about its origin)."
+    utl::info FLW 1052 "Supply via [$via getName]: M4 [expr { $height / double($dbu) }] um tall with $old_rows cut rows, now [expr { $new_height / double($dbu) }] um with $rows (M4 from [lindex $m4_box 0] to [lindex $m4_box 1] dbu about its origin)."
     incr changed
   }
-  utl::info FLW 1044 "Supply vias: $changed M4-M5 definitions lowered."
+  utl::info FLW 1054 "Supply vias: $changed M4-M5 definitions lowered."
 }
 
 # Every supply via with an M4 bottom, checked for an M4 of an even multiple
@@ -99,14 +99,14 @@ proc pdn_via_height::check { block } {
         }
         foreach box [$via getBoxes] {
           if { [$box getTechLayer] eq $m4 && ([$box yMax] - [$box yMin]) % (2 * $min_w) == 0 } {
-            utl::error FLW 1043 "Supply via [$via getName] at ([$sbox xMin], [$sbox yMin]) keeps an M4 of an even multiple of the minimum width."
+            utl::error FLW 1053 "Supply via [$via getName] at ([$sbox xMin], [$sbox yMin]) keeps an M4 of an even multiple of the minimum width."
           }
         }
         incr uses
       }
     }
   }
-  utl::info FLW 1045 "Supply vias: $uses with an M4 bottom checked, none with an M4 of an even multiple of the minimum width."
+  utl::info FLW 1055 "Supply vias: $uses with an M4 bottom checked, none with an M4 of an even multiple of the minimum width."
 }
 
 if { [info exists ::env(PDN_VIA_DB)] } {

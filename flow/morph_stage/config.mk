@@ -107,7 +107,7 @@ export PORT_CLOCK_BUFFER = BUFx4_ASAP7_75t_SL
 # step (runs/2026-12-27-stage-port-leaves-and-sram-skew.rst), with 128 ps of
 # hold at FF on its write inputs: 25 ps later.
 export ECO_SRAM_DELAYS = u_column_pass.g_chord?2?.u_chord.u_extrema.g_bank?1?.u_sram.u_macro 80 \
-  u_input_buffer.g_bank?2?.u_sram.u_macro 25 \
+  u_column_pass.u_input_buffer.g_bank?2?.u_sram.u_macro 25 \
   u_column_pass.g_chord?1?.u_chord.u_extrema.g_bank?0?.u_sram.u_macro 60 \
   u_column_pass.g_chord?1?.u_chord.u_extrema.g_bank?1?.u_sram.u_macro 25 \
   u_column_pass.g_chord?2?.u_chord.u_extrema.g_bank?0?.u_sram.u_macro 25 \
