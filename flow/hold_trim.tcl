@@ -83,6 +83,15 @@ proc try_swap { inst_name master_name } {
   return $old
 }
 
+# A path's endpoint by name: a register pin, or an output port
+proc endpoint_object { name } {
+  set pins [get_pins -quiet $name]
+  if { [llength $pins] } {
+    return $pins
+  }
+  return [get_ports $name]
+}
+
 # SETUP PHASE
 # Endpoints under TRIM_SETUP_MARGIN, and for each cell on the worst path
 # the setup gain of one Vt step and the hold through the cell afterwards
@@ -116,7 +125,7 @@ if { $phase eq "setup" } {
       lassign $cell inst_name pin_name
       set faster [faster_vt [get_property [get_cells $inst_name] ref_name]]
       set old [try_swap $inst_name $faster]
-      set new_slack [worst_slack max -to [get_pins $ep]]
+      set new_slack [worst_slack max -to [endpoint_object $ep]]
       set hold [worst_slack min -through [get_pins $pin_name]]
       try_swap $inst_name $old
       puts $out [list $ep [format %.2f $slack] $inst_name $faster [format %.2f [expr { $new_slack - $slack }]] [format %.2f $hold] $pin_name]
