@@ -83,7 +83,9 @@ proc drt_mend_route_args { report end_iter } {
 # violations, and the third, after a second stop, with 9,960; that route
 # was given up after 55 minutes. Every net whose wire the stopped attempt
 # wrote or changed therefore loses it too, so that each attempt starts
-# from the ECO's own state.
+# from the ECO's own state. In the clean-checkout build the stage's root
+# phase stopped at four attempts in a row, on one or two other scan-enable
+# pins each time: up to DRT_MEND_ATTEMPTS (10) attempts are made.
 proc drt_mend_wire_signatures { block } {
   set signatures [dict create]
   foreach net [$block getNets] {
@@ -98,7 +100,8 @@ proc drt_mend_wire_signatures { block } {
 
 proc drt_mend_route { route_args } {
   set block [ord::get_db_block]
-  for { set attempt 1 } { $attempt <= 5 } { incr attempt } {
+  set attempts [expr { [info exists ::env(DRT_MEND_ATTEMPTS)] ? $::env(DRT_MEND_ATTEMPTS) : 10 }]
+  for { set attempt 1 } { $attempt <= $attempts } { incr attempt } {
     set before [drt_mend_wire_signatures $block]
     utl::teeStringBegin
     set failed [catch { detailed_route {*}$route_args } message]
@@ -138,7 +141,7 @@ proc drt_mend_route { route_args } {
       (DRT-1231); their nets' wires removed, and those of $reset nets that the stopped attempt\
       had written, attempt [expr { $attempt + 1 }]."
   }
-  utl::error FLW 969 "Detailed route still stops with DRT-1231 after 5 attempts."
+  utl::error FLW 969 "Detailed route still stops with DRT-1231 after $attempts attempts."
 }
 
 proc drt_mend { report } {
