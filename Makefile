@@ -175,11 +175,18 @@ ECO_MOVE_PARTITIONS ?= morph_stage
 # pass repairs on their extracted wires.
 # The hold trim times each candidate swap; it has not run on the stage.
 TRIM_PARTITIONS ?= morph_tophat
+# The top-hat partition takes a second physical ECO round and trim, as in
+# its signed-off build (runs/2026-12-26-hold-trim.rst): after one round the
+# clean-checkout build missed setup by 11.7 ps at SS and hold by 32.7 ps at
+# FF on its stream inputs.
+ECO_ROUTE_AGAIN_PARTITIONS ?= morph_tophat
 signoff:
 	$(MAKE) $(addprefix eco-,$(PARTITIONS))
 	$(MAKE) $(addprefix eco-move-,$(ECO_MOVE_PARTITIONS))
 	$(MAKE) $(addprefix eco-route-,$(ECO_ROUTE_PARTITIONS))
 	$(MAKE) $(addprefix trim-,$(TRIM_PARTITIONS))
+	$(MAKE) $(addprefix eco-route-,$(ECO_ROUTE_AGAIN_PARTITIONS))
+	$(MAKE) $(addprefix trim-,$(filter $(ECO_ROUTE_AGAIN_PARTITIONS),$(TRIM_PARTITIONS)))
 	$(MAKE) $(addprefix finish-,$(PARTITIONS))
 	$(MAKE) abstracts
 	$(MAKE) eco-morph_top
