@@ -84,8 +84,8 @@ proc drt_mend_route_args { report end_iter } {
 # was given up after 55 minutes. Every net whose wire the stopped attempt
 # wrote or changed therefore loses it too, so that each attempt starts
 # from the ECO's own state. In the clean-checkout build the stage's root
-# phase stopped at four attempts in a row, on one or two other scan-enable
-# pins each time: up to DRT_MEND_ATTEMPTS (10) attempts are made.
+# phase stopped at four attempts in a row, on one or two other pins each
+# time: up to DRT_MEND_ATTEMPTS (10) attempts are made.
 proc drt_mend_wire_signatures { block } {
   set signatures [dict create]
   foreach net [$block getNets] {

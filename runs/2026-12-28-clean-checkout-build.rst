@@ -110,14 +110,126 @@ found no tree net within 40 um that brought them half-way and stayed where they 
 since no earlier net lies within reach. The aim therefore buys little on this tree as it stands;
 it has not run in an ECO.
 
+The chain continued (28 December, second session)
+-------------------------------------------------
+
+The machine and the build folder were kept, so the run went on from where it had stopped, by the
+level targets in the order of the ``signoff`` recipe, in the same clone. The stage's placement ECO
+was not run again: with no move applied (FLW-977, FLW-979) it only routes with nothing removed.
+The chain ran into four faults of the flow, each fixed and taken into the clone before the step
+that needed it (``git pull``, between steps), so that its later steps ran with commits up to
+56c3814:
+
+- The stage's physical ECO stopped in its root phase: ``[ERROR FLW-1040] ECO_SRAM_DELAYS: no
+  instance matches u_input_buffer.g_bank?2?.u_sram.u_macro``. The entry added for the input
+  buffer's bank 2 in commit be5939b lacked its parent's name; it now reads
+  ``u_column_pass.u_input_buffer.g_bank?2?.u_sram.u_macro`` (63d9b17). The step had written
+  nothing, and ran again from its extraction.
+- The top-hat partition's hold trim stopped in its first round with ``[ERROR STA-0511]
+  find_timing_paths command failed``: one of its 52 setup endpoints under 2 ps was an output port
+  (``dn_data[23]``), which the script looked up as a pin. It now takes a port as well (2b31893).
+- The stage's root phase stopped four times in a row in its detailed route with DRT-1231 (a pin
+  without access point), each time on one or two other pins (scan enables of chord 2's and chord
+  1's registers, once a row pass register's ``D``); the fifth attempt, the last that the script
+  then allowed, went through. The
+  limit is now ``DRT_MEND_ATTEMPTS`` (10) (4e989fe); the running step kept the old one.
+- The top-hat partition's signed-off database had taken two physical ECO rounds, each with a hold
+  trim (``2026-12-26-hold-trim.rst``), where ``make signoff`` ran one. After one round its sign-off
+  missed (below); the recipe now runs a second round and trim for it (``ECO_ROUTE_AGAIN_PARTITIONS``,
+  56c3814).
+
+The supply vias on the register files
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's 261 markers of M4.W.3 are the M4 of ``via4_5_216_96_2_1_250_58``, pdngen's M4-M5 via
+where a dense 0.216 um strap crosses a register file's supply bar (0.096 um tall in the kit's
+LEF, with no layout in its GDS): 216 x 96 nm of M4, two cut rows of 216 x 24 nm, 7 nm of M4 beyond
+the outer cut edges. The deck flags an M4 shape whose vertical edge is 48, 96, ... 480 nm long
+(an even multiple of the 24 nm minimum), wants 11 nm of M4 beyond a V4 cut on two opposite sides
+and M4's horizontal edges on a 24 nm grid. The bars' centres lie on that grid, so an M4 of 72 nm
+from 24 nm below the centre to 48 nm above it lies inside the bar, keeps its edges on the grid
+and holds one cut row with 12 and 36 nm of enclosure. ``flow/pdn_via_height.tcl`` makes every
+such via definition one minimum width lower, with the cut rows that fit, and checks that no
+supply via with an M4 bottom keeps an even multiple (FLW-1053). It runs after pdngen
+(``POST_PDN_TCL``) and, for a grid built before it, on a routed database (``make
+supply-vias-LEVEL``); no wire or cell moves. On the stage's floorplan database of this build it
+changed the one definition, used by 198 vias, and then checked 32,639 supply vias with an M4
+bottom; its check alone on the database before the edit stops with FLW-1053, as it should. The
+floorplan step with the hook (``do-2_4_floorplan_pdn`` on a copy of this build's tapcell
+database) printed the same. Read back by KLayout from the DEF that OpenROAD writes, the via's M4
+spans y = 23,304 to 23,376 nm and its cut 23,316 to 23,340 nm. Whether the top's ``drc`` then
+passes is not known until the top is rebuilt on a stage that has the step.
+
+The stage's physical ECO, root phase
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The root phase (10 threads) moved the 76 port registers onto 22 new leaves (the worst -22.4 ps
+from the mean at SS by its estimate, before wires), delayed seven SRAM clocks (chord 2's extrema
+bank 1 by 4 cells, 93.5 ps at SS, against 80 asked), split three scan-enable nets and three ring
+clock nets (``clknet_3_0_0_ring_clk``, ``clknet_3_4_0_ring_clk``, ``clknet_3_6_0_ring_clk``, for
+the ring reset and ``u_config.u_node.ring_out_data`` registers), legalised 40 new or resized cells
+and removed the wires of 40 nets. Its detailed route stopped with DRT-1231 on
+``u_column_pass.g_chord[2].u_chord.result[69]``'s and ``u_forward.g_group[0].head[41]``'s ``SE``,
+then on two other scan enables of chord 2, on ``g_row[1].u_row_pass.g_forward_entry[0].value[29]``'s
+``D`` and on chord 1's ``second[119]``'s ``SE``, each time in the first pass; the fifth attempt
+routed. It read
+2,358 violations after the first pass, 1,491 after the second, and 1,393 from the sixth to the
+fifteenth: 808 shorts, 349 end-of-line keep-outs, 104 metal spacings, 69 cut spacings, 35
+end-of-line spacings and 28 cut shorts. 699 of them name a clock net: the three split ring clock
+nets 103, 100 and 93 times, the clock's root net ``clknet_0_clk`` 80, the new port-register leaves
+and their parent nets, and the scan-enable splits' nets 65 and 59; they lie along those nets,
+around the splits at the partition's south edge (x = 160 to 280 um) and chord 0's scan-enable
+splits (y = 60 to 80 um). The mend's first round removed the wires of 18,875 nets round them:
+34,540 violations after its first pass, 6,072 after its second, then DRT-1231 again, on
+``u_config.holding_enable[0]``'s ``D``, and its second attempt started from the first pass. The step was ended at 07:23 UTC, 4 h after its start, with ``5_route.odb`` still the
+Vt ECO's. The root phase of build ``s17`` (``2026-12-27-stage-port-leaves-and-sram-skew.rst``:
+port leaves, SRAM delays, clock splits on chord 2's ``buffer_b`` leaves and on ``ring_reset_n``,
+one scan-enable split) removed the wires of 44 nets and routed them with no violation, and its
+router never stopped on a pin; here the clock splits cut three long ring clock nets, and the four
+stopped attempts came first. A trial of the root phase on a
+copy of this database without the clock splits (``ECO_SPLIT_CLOCK_SLEW`` = 1000) ran beside the
+top-hat partition's second round at the end of the session (below).
+
+The top-hat partition after one round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Its physical ECO (4 threads) split 26 slew nets and 2 far clock sinks, mended 39 port-fed
+endpoints with 256 cells (FLW-0980; 73 left by the flow's count, over both corners), legalised
+424 new or resized cells and routed the wires of 13,737 nets again: 6,486 violations after the
+first pass, none at the end, 67 minutes of detailed route beside the stage's 10 threads. The trim
+kept 17 swaps in four rounds. Finish took 2 minutes and the views 1 minute. ``signoff run
+signoff/morph_tophat.toml -j 3`` (2,747 s)::
+
+    FAIL  slack        31 of 36 items passed, 583 s
+            fail setup/func/SS: -0.011693 ns (at least 0), s_axis_tdata[30] to u_slave.spare_data[30]$_DFFE_PP_/D; 29 of 5000 endpoints miss, by 0.1214 ns in all
+            fail hold/func/FF: -0.032701 ns (at least 0), s_axis_tvalid to u_slave.spare_data[5]$_DFFE_PP_/D; 66 of 4988 endpoints miss, by 0.6805 ns in all
+    FAIL  ir           1 of 2 items passed, 1525 s
+            fail drop/VSS: 1.0219 % (at most 1), 7.15 mV at clkbuf_1_0_0_clk (91.584, 59.94)
+    FAIL  record       16 of 17 items passed, 0 s
+            fail hold_slack_ns: -0.032701, recorded as 0.00746 (within 0.0178)
+    SIGNOFF FAIL morph_tophat (not signed off): 25 passed; failed: ir, slack, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+``clocks``, ``electrical``, ``routing``, ``lvs``, ``drc`` (60 of 299 windows), ``gatesim``,
+``bench`` and ``mutants`` pass. Both slack misses are the stream slave's port-fed registers. At FF
+the budgets' reference register (``u_original.slot_ready[1]``) hangs below ``clkbuf_1_1_0_clk``
+and the capture register below ``clkbuf_1_0_0_clk``, whose stage takes 66 ps at FF and 72 ps at
+SS (a long wire, which the corner hardly changes, against 30 and 48 ps on the other branch): the
+capture clock comes 58 ps after the reference at FF and level with it at SS, so hold at FF wants
+more delay than setup at SS leaves (the setup path already carries two HB4xp67, 114 and 119 ps at
+SS, and one HB2xp67). The drop on VSS peaks at that same buffer. ``record`` fails since the hold
+figure is not the recorded one.
+
 Left open
 ---------
 
-- The run was stopped with the session: its stage stands in its placement ECO (routed, filled and
-  Vt-swapped, 10 router violations), the top-hat partition after its Vt ECO, and the top not
-  started. Neither partition has its physical ECO,
-  views or sign-off from this run.
+- The stage has no physical ECO, finish, views or sign-off from this run; its ``5_route.odb`` is
+  the Vt ECO's, with the detailed route's 10 violations. The root phase's clock splits are the
+  first suspect for its 1,393 violations; nothing in the flow changed for them yet.
+- The top was not built in this run.
 - ``make signoff`` is not resumable: its ECO steps read and write ``5_route.odb`` in place, so a
   second ``make signoff`` on this build folder would repeat the Vt ECO. The chain goes on by its
   own targets in the order of the ``signoff`` recipe.
-- The stage's 7 leftovers need a fix that does not name one build's cells.
+- The stage's route leftovers need a fix that does not name one build's cells.
+- The top-hat partition's tree puts the stream slave's registers below a branch whose first
+  buffer drives a long wire (66 ps at FF, 72 ps at SS), which the port budgets' reference register
+  does not share.

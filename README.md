@@ -25,6 +25,16 @@ chain's ends, on the cluster's two branches, and moving them to the mean made th
 miss setup by 71.9 ps), `drc` on 261 M4 width markers now traced to the stage's supply vias on the
 kit's register files, and `levels` follows the stage's open run.
 
+The first `make signoff` from a clean checkout (`runs/2026-12-28-clean-checkout-build.rst`) has
+brought the top-hat partition to sign-off but not yet the stage or the top: after one physical
+ECO round its run reads `SIGNOFF FAIL morph_tophat` (25 checks pass; setup -11.7 ps at SS and
+hold -32.7 ps at FF on the stream slave's port-fed registers, VSS drop 1.02% against 1%), where
+the signed-off database had taken two rounds, which the recipe now runs too. The stage's physical
+ECO did not finish in it (detailed route stopped by pins without access, then 1,393 violations
+that the router did not clear). The chain also found and fixed four faults of the flow, and the
+stage's supply vias on the register files, the cause of the top's `drc` markers, are now built
+one M4 width lower (not yet seen at the top).
+
 ## Targets and results
 
 Figures come from the runs recorded in `runs/2026-12-27-stage-port-leaves-and-sram-skew.rst` (the
@@ -37,9 +47,10 @@ The stage's routed build `s15` and the top's routed database come from
 `runs/2026-12-27-gated-roots-eco-route.rst`. Routed figures are sign-off's (`signoff run`,
 extracted parasitics) or the project's own checks (`make own-checks`, flat timing on each level's
 final netlist and SPEF). Estimates are named as such. The figures in this README come from the
-runs recorded up to commit 63c44da. The first `make signoff` from a clean checkout (commit be5939b)
-was cut off before any level's sign-off; its step figures are in
-`runs/2026-12-28-clean-checkout-build.rst`.
+runs recorded up to commit 63c44da. The first `make signoff` from a clean checkout (commit be5939b,
+its later steps with the flow's fixes up to commit 56c3814) has reached sign-off on the top-hat
+partition alone, which fails there (above); its figures are in
+`runs/2026-12-28-clean-checkout-build.rst` and are not in the table.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -90,9 +101,10 @@ Closed:
   after reset (`make scan-shift reset-xprop`)
 - the top-hat partition: `SIGNOFF PASS morph_tophat` (27 checks, both modes, extracted
   parasitics): setup +2.5 ps at SS, hold +7.5 ps at FF, clock slew 23.7 ps at TT, signal slew
-  0.298 ns at SS. Its database took two physical ECO rounds, each followed by a hold trim;
-  `make signoff` runs one round and one trim, and its first run from a clean checkout was cut off
-  before the top-hat partition's physical ECO
+  0.298 ns at SS. Its database took two physical ECO rounds, each followed by a hold trim. From
+  a clean checkout, with one round and one trim, sign-off failed on slack (setup -11.7 ps at SS,
+  hold -32.7 ps at FF, the stream slave's port-fed registers), `ir` (VSS 1.02% against 1%) and
+  `record`; `make signoff` now runs the second round and trim as well
 - the stage's routing, layout, static drop and clocks: sign-off's `routing`, `lvs`, `drc`, `ir`,
   `electrical` and `clocks` pass on the stage after its physical ECO (port-register skew 42.8 ps
   at SS against 44.4, clock slew 57.7 ps at TT against 60;
@@ -121,7 +133,10 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   within 44.4 ps would become the budgets' reference, so the item needs the cluster's tree or the
   top-hat partition's clock at the top planned again. `drc`: 261 markers of M4.W.3 at pdngen's M4-M5 vias that land the stage's straps on
   the register files' M4 supply bars, 0.096 um tall in the kit's LEF (four times M4's minimum
-  width); the stage's own drc draws held none of them. `levels` follows the stage's open run
+  width); the stage's own drc draws held none of them. The flow now makes those vias 0.072 um
+  tall, inside the bar and on the 24 nm grid (`flow/pdn_via_height.tcl`, after pdngen, or `make
+  supply-vias-LEVEL` on a routed database); no top has yet been built on a stage with them.
+  `levels` follows the stage's open run
 - flat timing over both levels (own check): setup -170.0 ps at SS at the top-hat partition's
   inputs, which the top's own sign-off meets: read flat, the top's port budgets count
   from the mean clock arrival of every register in the design, the stages' included, and the
@@ -137,10 +152,15 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
 - the engine is about twice the planned cell count even at the smallest accepted `CHORDS`
 - mutant survivors, listed in the run records
 - no target writes the top's own LEF and Liberty
-- `make signoff` from a clean checkout: its first run was cut off in the stage's placement ECO; the
-  stage's detailed route left 10 violations (input banks 2 and 3's edges on M3 and M4,
-  supply-strap spacings on M3 by chord 0's banks, one M2 short) that the mend did not clear in
-  three rounds
+- `make signoff` from a clean checkout: its first run reached sign-off on the top-hat partition
+  only (failed, above). The stage's detailed route left 10 violations (input banks 2 and 3's
+  edges on M3 and M4, supply-strap spacings on M3 by chord 0's banks, one M2 short) that the mend
+  did not clear in three rounds. Its physical ECO's root phase then stopped four times on
+  pins without access (DRT-1231), mostly scan enables, before a fifth attempt routed, and left 1,393
+  violations from its sixth pass to its fifteenth, half of them on clock nets whose wires the
+  phase had removed (the ring clock's level-3 nets that its clock splits cut, the clock's root
+  net, the port-register leaves); the mend's first round, on 18,875 nets, stopped on another
+  such pin, and the step was ended. The top was not built in it
   (`runs/2026-12-28-clean-checkout-build.rst`)
 
 ## Running it
@@ -154,7 +174,8 @@ flow of `morph_stage` through global placement with its placed-database and floo
 and `signoff run --early` at every level, and ends with `N passed, N failed`.
 
 `make signoff` builds every level from a clean checkout to GDS (route, Vt ECO, the stage's
-placement ECO, the partitions' physical ECOs, the hold trim on the top-hat partition and the top,
+placement ECO, the partitions' physical ECOs, two on the top-hat partition with a hold trim after
+each, the hold trim on the top,
 SLVT recovery on the top, finish, the partitions' views, then the top with its physical ECO
 twice), runs `signoff run` on each level, the project's own checks
 (`make own-checks`) and the gate-level scan and reset simulations (`make scan-shift reset-xprop`).
@@ -164,20 +185,23 @@ thread count (`CORES_<level>`, `NUM_CORES` by default), for instance
     make -j2 signoff CORES_morph_stage=10 CORES_morph_tophat=4 NUM_CORES=14
 
 Its first run from a clean checkout (commit be5939b, `runs/2026-12-28-clean-checkout-build.rst`)
-was cut off with its session in the stage's placement ECO: after 15 passes (about 1 h 40 min on 10
+went on over two sessions by the level targets: after 15 passes (about 1 h 40 min on 10
 threads) the stage's detailed route left 6 violations, and the mend's three rounds (about 40
-minutes each) ended with 7, 7 and 10; no level reached `signoff run` in it. The recorded builds
-differ from `make signoff` in three ways: the stage was routed on 10 threads, and its placement
+minutes each) ended with 7, 7 and 10; the top-hat partition reached `signoff run` after one
+physical ECO round and failed there; the stage's physical ECO did not finish. The recorded builds
+differ from `make signoff` in two ways: the stage was routed on 10 threads, and its placement
 ECO names a hold cell of that route (on another build a move whose cell is missing or elsewhere
-is now skipped with a warning); the top-hat partition took two physical ECO rounds where `make
-signoff` runs one; and the top's second physical ECO pass stopped after writing its database (a
+is now skipped with a warning); and the top's second physical ECO pass stopped after writing its database (a
 comment in its script was changed while it ran), so its chain went on from the trim by hand. The
 top's ECO chain otherwise ran as `make signoff` runs it, from its routed database. `make signoff`
 is not resumable: its ECO steps rewrite `5_route.odb` in place, so a cut-off run goes on by the
 level targets below, in the order of its recipe.
 
+`make -n signoff` is no dry run: GNU make runs every recipe line that names `$(MAKE)`, and the
+line that runs the sign-off command and the own checks is one of them.
+
 Other targets: `make synth-LEVEL`, `make place-LEVEL`, `make cts-LEVEL`, `make route-LEVEL`,
-`make eco-LEVEL`, `make eco-route-LEVEL`, `make eco-move-LEVEL`, `make trim-LEVEL`, `make vt-recover-LEVEL`, `make finish-LEVEL`, `make repair-LEVEL`, `make abstract-LEVEL`,
+`make supply-vias-LEVEL`, `make eco-LEVEL`, `make eco-route-LEVEL`, `make eco-move-LEVEL`, `make trim-LEVEL`, `make vt-recover-LEVEL`, `make finish-LEVEL`, `make repair-LEVEL`, `make abstract-LEVEL`,
 `make check-floorplan-LEVEL`, `make layout-LEVEL`. The model's cases are
 regenerated with `python3 model/make_cases.py`, its unit tests run with
 `python3 model/test_morph_model.py`, and `python3 model/bank_schedule.py` checks the bank
