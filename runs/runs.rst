@@ -102,6 +102,8 @@ clean checkout (be5939b)    ``morph_stage``   detailed route      --        --  
 clean checkout, mend 1-2    ``morph_stage``   detailed route      --        --         --         --             7       --
 clean checkout, mend 3      ``morph_stage``   detailed route      --        --         --         --             10      --
 clean checkout (be5939b)    ``morph_tophat``  detailed route      --        --         --         --             0       --
+clean checkout, ECO root    ``morph_stage``   ECO detailed        --        --         --         --             1,393   --
+clean, one ECO round        ``morph_tophat``  routed, sign-off    -11.7     -121.4     -32.7      0              0       1,873.8
 ==========================  ================  ==================  ========  =========  =========  =============  ======  ===========
 
 Area is the flow's design area (cells and macros) after repair; for the first syntheses it is the
@@ -157,9 +159,12 @@ Records:
   leaves at the tree pin, SRAM clock delays and clock splits in a root phase, its repair phase's
   three stops, the stage signed off again (clocks met), the top's ECO chain on the stage's new
   views and its sign-off, the top's port registers traced
-* ``2026-12-28-clean-checkout-build.rst``: the first ``make signoff`` from a clean checkout, cut
-  off in the stage's placement ECO (6 violations after 15 passes, 10 after three mend rounds), and a
-  dry run of port-register leaves aimed early for the link receiver
+* ``2026-12-28-clean-checkout-build.rst``: the first ``make signoff`` from a clean checkout over
+  two sessions (the stage's route with 10 violations left after three mend rounds, its physical
+  ECO's root phase stuck at 1,393 on its split clock nets, the top-hat partition's sign-off after
+  one physical ECO round), the four flow faults that it found, the supply vias on the register
+  files made one M4 width lower, and a dry run of port-register leaves aimed early for the link
+  receiver
 
 Pictures of the placed levels: ``morph_stage_placed.png``, ``morph_tophat_placed.png``,
 ``morph_top_placed.png``; of the routed levels: ``morph_tophat_routed.png``,
