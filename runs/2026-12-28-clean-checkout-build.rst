@@ -187,8 +187,13 @@ port leaves, SRAM delays, clock splits on chord 2's ``buffer_b`` leaves and on `
 one scan-enable split) removed the wires of 44 nets and routed them with no violation, and its
 router never stopped on a pin; here the clock splits cut three long ring clock nets, and the four
 stopped attempts came first. A trial of the root phase on a
-copy of this database without the clock splits (``ECO_SPLIT_CLOCK_SLEW`` = 1000) ran beside the
-top-hat partition's second round at the end of the session (below).
+copy of this database without the clock splits (``ECO_SPLIT_CLOCK_SLEW`` = 1000; 37 new or
+resized cells, 37 nets) stopped with DRT-1231 on the same pins in the same order (chord 2's
+``result[69]`` and ``head[41]``, then ``tail[49]`` and ``second[34]``, then row pass 1's
+``value[29]``), so the pin-access stops do not come from the clock splits; it was ended in its
+fifth attempt, before its route's count. In the routed database these registers (SDFHx1) have
+only fill and decap cells and other registers beside them, which the ECO takes out before it
+routes, so their neighbours do not explain the stops either.
 
 The top-hat partition after one round
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -223,8 +228,10 @@ Left open
 ---------
 
 - The stage has no physical ECO, finish, views or sign-off from this run; its ``5_route.odb`` is
-  the Vt ECO's, with the detailed route's 10 violations. The root phase's clock splits are the
-  first suspect for its 1,393 violations; nothing in the flow changed for them yet.
+  the Vt ECO's, with the detailed route's 10 violations. Half of the root phase's 1,393
+  violations lie on the clock nets whose wires it removed, the split ring clock nets the most;
+  the pins without access (DRT-1231) come back in the same order without the splits, and have no
+  cause found yet. Nothing in the flow changed for either.
 - The top was not built in this run.
 - ``make signoff`` is not resumable: its ECO steps read and write ``5_route.odb`` in place, so a
   second ``make signoff`` on this build folder would repeat the Vt ECO. The chain goes on by its
