@@ -224,6 +224,24 @@ more delay than setup at SS leaves (the setup path already carries two HB4xp67, 
 SS, and one HB2xp67). The drop on VSS peaks at that same buffer. ``record`` fails since the hold
 figure is not the recorded one.
 
+The top-hat partition's second round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second physical ECO round (4 threads) legalised 162 new or resized cells and routed the
+wires of 14,128 nets again (6,412 violations after the first pass, 25 after the later ones, none
+at the end); its trim kept no swap in two rounds (``u_slave.spare_data[4]``'s ``D`` at -6.6 ps
+and four others had no swap); finish and views followed. The session left time for ``signoff run
+signoff/morph_tophat.toml --only slack -j 12`` alone (71 s), which is no sign-off::
+
+    FAIL  slack        33 of 36 items passed, 71 s
+            fail setup/func/SS: -0.006563 ns (at least 0), s_axis_tdata[4] to u_slave.spare_data[4]$_DFFE_PP_/D; 4 of 5000 endpoints miss, by 0.01436 ns in all
+            fail hold/func/FF: -0.028883 ns (at least 0), s_axis_tvalid to u_slave.spare_data[5]$_DFFE_PP_/D; 65 of 4988 endpoints miss, by 0.6438 ns in all
+            fail hold/shift/FF: -0.028883 ns (at least 0), s_axis_tvalid to u_slave.spare_data[5]$_DFFE_PP_/D; 65 of 4988 endpoints miss, by 0.6438 ns in all
+
+The second round took setup from -11.7 to -6.6 ps and hold from -32.7 to -28.9 ps: the same
+registers under the same branch, so the second round does not bring this build to the signed-off
+one's figures. The other checks were not run on it.
+
 Left open
 ---------
 
@@ -237,6 +255,7 @@ Left open
   second ``make signoff`` on this build folder would repeat the Vt ECO. The chain goes on by its
   own targets in the order of the ``signoff`` recipe.
 - The stage's route leftovers need a fix that does not name one build's cells.
-- The top-hat partition's tree puts the stream slave's registers below a branch whose first
-  buffer drives a long wire (66 ps at FF, 72 ps at SS), which the port budgets' reference register
+- The top-hat partition misses slack after its second round too (setup -6.6 ps at SS, hold -28.9
+  ps at FF, ``--only slack``), and its whole sign-off run was not repeated. Its tree puts the
+  stream slave's registers below a branch whose first buffer drives a long wire (66 ps at FF, 72 ps at SS), which the port budgets' reference register
   does not share.

@@ -104,6 +104,7 @@ clean checkout, mend 3      ``morph_stage``   detailed route      --        --  
 clean checkout (be5939b)    ``morph_tophat``  detailed route      --        --         --         --             0       --
 clean checkout, ECO root    ``morph_stage``   ECO detailed        --        --         --         --             1,393   --
 clean, one ECO round        ``morph_tophat``  routed, sign-off    -11.7     -121.4     -32.7      0              0       1,873.8
+clean, second round         ``morph_tophat``  routed, slack only  -6.6      -14.4      -28.9      0              0       --
 ==========================  ================  ==================  ========  =========  =========  =============  ======  ===========
 
 Area is the flow's design area (cells and macros) after repair; for the first syntheses it is the

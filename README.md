@@ -29,7 +29,9 @@ The first `make signoff` from a clean checkout (`runs/2026-12-28-clean-checkout-
 brought the top-hat partition to sign-off but not yet the stage or the top: after one physical
 ECO round its run reads `SIGNOFF FAIL morph_tophat` (25 checks pass; setup -11.7 ps at SS and
 hold -32.7 ps at FF on the stream slave's port-fed registers, VSS drop 1.02% against 1%), where
-the signed-off database had taken two rounds, which the recipe now runs too. The stage's physical
+the signed-off database had taken two rounds, which the recipe now runs too; after the second
+round `slack` alone still misses (setup -6.6 ps, hold -28.9 ps), below a clock branch whose first
+buffer drives a long wire. The stage's physical
 ECO did not finish in it (detailed route stopped by pins without access, then 1,393 violations
 that the router did not clear). The chain also found and fixed four faults of the flow, and the
 stage's supply vias on the register files, the cause of the top's `drc` markers, are now built
@@ -104,7 +106,8 @@ Closed:
   0.298 ns at SS. Its database took two physical ECO rounds, each followed by a hold trim. From
   a clean checkout, with one round and one trim, sign-off failed on slack (setup -11.7 ps at SS,
   hold -32.7 ps at FF, the stream slave's port-fed registers), `ir` (VSS 1.02% against 1%) and
-  `record`; `make signoff` now runs the second round and trim as well
+  `record`; `make signoff` now runs the second round and trim as well, after which `slack` alone
+  read setup -6.6 ps at SS and hold -28.9 ps at FF (no full run)
 - the stage's routing, layout, static drop and clocks: sign-off's `routing`, `lvs`, `drc`, `ir`,
   `electrical` and `clocks` pass on the stage after its physical ECO (port-register skew 42.8 ps
   at SS against 44.4, clock slew 57.7 ps at TT against 60;
