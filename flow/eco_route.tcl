@@ -295,7 +295,14 @@ if { $phase eq "move" && $moves_applied == 0 } {
 # router's passes, and the mend's rounds then grew (692 violations, 9,480
 # nets in round 2), since the held wires of the neighbours leave the new
 # pins no room.
-if { $phase eq "repair" && [info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) == 1 } {
+# ECO_ROOT_REROUTE_ALL = 1 does the same in the root phase. The stage's root
+# phase, routed incrementally in the clean-checkout build, stopped five
+# times on pins without access (DRT-1231) of nets that it had not touched,
+# then held 1,393 violations along the clock and split nets whose wires it
+# had removed from its sixth pass to its fifteenth
+# (runs/2026-12-28-clean-checkout-build.rst).
+set reroute_all_var [expr { $phase eq "root" ? "ECO_ROOT_REROUTE_ALL" : "ECO_REROUTE_ALL" }]
+if { $phase ne "move" && [info exists ::env($reroute_all_var)] && $::env($reroute_all_var) == 1 } {
   foreach net [$block getNets] {
     if { ![$net isSpecial] } { dict set reroute [$net getName] 1 }
   }

@@ -117,6 +117,11 @@ export ECO_SRAM_DELAYS = u_column_pass.g_chord?2?.u_chord.u_extrema.g_bank?1?.u_
 # split in the root phase, for clock pins over 66 ps at SS (60 at TT)
 export ECO_SPLIT_PHASE = root
 export ECO_SPLIT_CLOCK_SLEW = 66
+# The root phase routes every net again on its global-route guides, as the
+# top-hat partition's physical ECO does (flow/eco_route.tcl): routed
+# incrementally in the clean-checkout build, it held 1,393 violations round
+# the nets whose wires it had removed.
+export ECO_ROOT_REROUTE_ALL ?= 1
 # Repair phase: sizing and Vt only for setup, on extracted parasitics with
 # placement estimates for the changed nets, and no repair_design
 # (flow/eco_route.tcl)
