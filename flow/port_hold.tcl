@@ -6,9 +6,10 @@
 # tree, u_receiver.arrived[17] had 62.5 ps of setup at SS and -12.8 ps of
 # hold at FF, and repair_timing left it and 38 others (RSZ-0064): its delay
 # cells took more setup than the path had. This procedure tries each cell of
-# a list on the port's own branch of the path (port_hold_target), and keeps the one that
-# meets hold with the most setup left; where none meets hold, the one that
-# gains most while setup stays met. It reports what it could not mend.
+# a list on the port's own branch of the path (port_hold_target), in rounds,
+# and keeps the one that meets the branch's hold with the most setup left;
+# where none does, the one that buys the most hold for the setup it takes,
+# while setup stays met. It reports what it could not mend.
 
 proc port_hold_pins { margin } {
   set pins {}
@@ -82,19 +83,48 @@ proc port_hold_remove { name } {
   odb::dbNet_destroy $output
 }
 
+# Worst setup and hold slack of the endpoint's paths through one pin, over
+# both corners
+proc port_hold_branch { pin through } {
+  set setup [get_property [lindex [find_timing_paths -through $through -to $pin -path_delay max] 0] slack]
+  set hold [get_property [lindex [find_timing_paths -through $through -to $pin -path_delay min] 0] slack]
+  return [list $setup $hold]
+}
+
+# PORT_HOLD_ROUNDS cells at most on each endpoint (8 if unset). Each round
+# targets the endpoint's worst hold path and judges every cell of the list
+# on the paths through the target pin (the branch), since an endpoint with
+# several port branches keeps the hold slack of the others: in the top-hat
+# partition's second round, every cell at u_slave.spare_data[5]'s tvalid
+# branch left the endpoint at -22.4 ps of hold, set by another branch.
+# A cell that meets the branch's hold keeps the most setup; where none
+# does, the one that buys the most hold for the setup it takes. The delay
+# cells' SS delay is two to three times their FF delay (on that branch,
+# BUFx2_ASAP7_75t_L gained 9.3 ps of hold at FF for 20.7 ps of setup at
+# SS, HB4xp67_ASAP7_75t_R 35.1 for 107.9), and the branch's window is the
+# setup it has at SS against the hold it lacks at FF. The rule of the first
+# version, the largest hold gain in each of three rounds, spent the window
+# on the cells with the highest ratio. Trials of this procedure alone, on
+# extracted databases without routing (runs/2026-12-28-clean-checkout-build.rst):
+# on the stage's root-phase database it left the same 34 of 38 endpoints,
+# the worst at -6.8 ps of hold against -9.7 with the first rule (111 cells
+# against 39; 16 rounds gave the same as 8); on the top-hat partition's
+# second-round database it mended 5 of 70 endpoints against 4.
 proc port_hold_repair { hold_margin setup_margin cells } {
   set ::port_hold_left {}
+  set rounds [expr { [info exists ::env(PORT_HOLD_ROUNDS)] ? $::env(PORT_HOLD_ROUNDS) : 8 }]
   set block [ord::get_db_block]
   set mended 0
   set left 0
   set index 0
   foreach pin [port_hold_pins $hold_margin] {
     set name [get_full_name $pin]
-    for { set round 0 } { $round < 3 } { incr round } {
+    for { set round 0 } { $round < $rounds } { incr round } {
       set hold [get_property $pin slack_min]
       set setup [get_property $pin slack_max]
       if { $hold >= $hold_margin } { break }
       set target [port_hold_target $pin]
+      lassign [port_hold_branch $pin $target] branch_setup branch_hold
       set iterm [sta::sta_to_db_pin $target]
       lassign [$iterm getAvgXY] found x y
       set best ""
@@ -103,6 +133,7 @@ proc port_hold_repair { hold_margin setup_margin cells } {
         set buffer [port_hold_insert $cell $target $index $x $y]
         set new_hold [get_property $pin slack_min]
         set new_setup [get_property $pin slack_max]
+        lassign [port_hold_branch $pin $target] new_branch_setup new_branch_hold
         port_hold_remove $buffer
         # A cell on the port's branch may leave the endpoint's setup, set by
         # paths from inside, where it was: in the top-hat partition's ECO,
@@ -111,13 +142,16 @@ proc port_hold_repair { hold_margin setup_margin cells } {
         # s_axis_tdata branch was refused for it (-22.8 ps of hold left).
         # A cell is kept if setup stays above the margin or loses under
         # 0.5 ps.
-        if { $new_hold <= $hold } { continue }
+        set gain [expr { $new_branch_hold - $branch_hold }]
+        if { $gain <= 0.0 || $new_hold < $hold } { continue }
         if { $new_setup < $setup_margin && $new_setup < $setup - 0.5 } { continue }
-        # Meeting hold counts first, then the setup left, then the hold gained
-        if { $new_hold >= $hold_margin } {
+        # Meeting the branch's hold counts first, with the setup left, then
+        # the hold bought for each picosecond of setup taken on the branch
+        if { $new_branch_hold >= $hold_margin } {
           set key [list 1 $new_setup]
         } else {
-          set key [list 0 $new_hold]
+          set cost [expr { max($branch_setup - $new_branch_setup, 0.5) }]
+          set key [list 0 [expr { $gain / $cost }]]
         }
         if { $best eq "" || [lindex $key 0] > [lindex $best_key 0]
              || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] > [lindex $best_key 1]) } {

@@ -259,3 +259,128 @@ Left open
   ps at FF, ``--only slack``), and its whole sign-off run was not repeated. Its tree puts the
   stream slave's registers below a branch whose first buffer drives a long wire (66 ps at FF, 72 ps at SS), which the port budgets' reference register
   does not share.
+
+The chain continued (28 December, third session)
+------------------------------------------------
+
+The machine and the build folder were kept again.
+
+Why the top-hat partition's stream inputs have no window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read from the second round's ``--only slack`` reports and the partition's ``6_final`` database
+(no new run of the flow). The stream slave's registers stand at x = 1.8 to 87.1 um, y = 5.7 to
+28.4 um, at the logic strip's west end; the budgets' reference register
+(``u_original.slot_ready[1]``) stands at (124.8, 17.0) um, and the tree's root buffer
+``clkbuf_0_clk`` at (130.1, 59.9) um, in a bank pin channel. Its net, ``clknet_0_clk``, carries
+the level-1 buffers and the five SRAM clock taps that stand beside it; it has 182.7 um of wire
+for loads that span 73.4 um (half perimeter), since no horizontal layer crosses the banks: it
+runs down to the strip at y = 5 to 15 um and back up to ``clkbuf_1_0_0_clk`` at (91.2, 59.9) um,
+in another channel. That buffer's stage takes 66.9 ps at FF and 73.3 at SS, against 30.4 and
+48.0 ps for ``clkbuf_1_1_0_clk`` on the reference's side.
+
+Arrivals (sign-off's reports): the reference at 147.3 ps at FF and 250.4 ps at SS, the capture
+registers at 206.9 ps at FF (``spare_data[5]``) and 251.7 ps at SS (``spare_data[4]``). The
+reference's path gains 103 ps from FF to SS, the capture path 45: a larger share of the capture
+path is wire, whose delay the corner hardly changes. With the input budgets (-64 ps at the
+minimum and 490 ps at the maximum, against the reference), hold at FF asks the data path for at
+least 137 ps and setup at SS allows it at most 356 ps, so a path meets both only if its SS delay
+is at most 2.6 times its FF delay. The delay cells that hold repair puts there (``HB4xp67``: 119
+and 121 ps at SS) run at about three times their FF delay, so the window closes. Taking out the
+detour alone moves both arrivals by about the same wire delay and leaves the gap between the
+corners. What would change it is a clock path to these registers with the reference's share of
+cell delay, for instance buffers in the strip in place of the long wires, or delay cells with a
+smaller ratio between corners on their inputs. Neither was built in this session.
+
+The stage's root phase with every net routed again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-route-morph_stage CORES_morph_stage=10`` on the clean-checkout build with commit
+f2822ef (``ECO_ROOT_REROUTE_ALL = 1``), from the stage's Vt-ECO database. The root phase made
+the same edits as before (76 port registers on 22 new leaves, the worst port register -22.4 ps
+from the mean before its new nets had wires; 7 SRAM clock delays; 3 slew and 3 ring-clock
+splits; 40 cells legalised) and then removed the wires of 69,075 nets::
+
+    [INFO FLW-0971] Physical ECO: wires of 69075 nets removed for routing again.
+
+Detailed route on the global-route guides: 39,063 violations after the first pass, 8,170, 6,930,
+1,306, 627, 389, 274, 208, 128, 103, 39 after the eleventh, and 1 from the fifteenth. Three mend
+rounds rerouted 277 nets round it each time and left it::
+
+    [WARNING FLW-0963] 1 detailed-route violations remain after 3 mend rounds
+
+The marker is a Metal Spacing on M3 between ``net9650`` and VSS at (114.825, 63.703) um. No pin
+without access stopped this route, against five stops and 1,393 violations in the incremental
+route of the same edits. The phase took 4 h 24 min on 10 threads (09:34 to 13:58), 36 minutes of
+it in the mend. The session ended during the extraction that follows.
+
+The chain continued (28 December, fourth session)
+-------------------------------------------------
+
+The machine and the build folder were kept. The stage's extraction and repair phase were started
+again by hand from the root phase's database (the two make steps that follow it in
+``eco-route``), since ``make eco-route-morph_stage`` would run the root phase a second time.
+
+Delay cells on the stream inputs (trials without routing)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A script of the session's own loaded the top-hat partition's second-round ``6_final`` database
+with its SPEF at SS and FF and the project SDC, as the physical ECO does; its worst slacks before
+any edit equal sign-off's (setup -6.6 ps at SS, hold -28.9 ps at FF). It put each delay cell in
+turn at the port hold repair's target pin of three endpoints and read the setup at SS and the
+hold at FF of the paths through that pin. On ``u_slave.spare_data[5]`` (target ``_13938_/A2``,
+the ``s_axis_tvalid`` branch: setup 101.0 ps at SS, hold -28.9 ps at FF):
+
+=========================  =================  ================  ===========
+cell                       hold gained at FF  setup lost at SS  ratio
+=========================  =================  ================  ===========
+``BUFx2_ASAP7_75t_SL``     8.3                16.9              2.0
+``BUFx2_ASAP7_75t_L``      9.3                20.7              2.2
+``BUFx4_ASAP7_75t_L``      13.7               30.0              2.2
+``BUFx2_ASAP7_75t_R``      11.1               27.6              2.5
+``HB2xp67_ASAP7_75t_L``    16.1               39.8              2.5
+``HB4xp67_ASAP7_75t_L``    29.9               80.2              2.7
+``HB4xp67_ASAP7_75t_R``    35.1               107.9             3.1
+=========================  =================  ================  ===========
+
+``BUFx2_ASAP7_75t_SL`` and ``BUFx4_ASAP7_75t_L`` are not on the port hold repair's list of cells.
+With each cell the endpoint's own hold stayed at -22.4 ps, set by another of its port branches.
+That branch has a window for the cells of low ratio (four ``BUFx2_ASAP7_75t_L`` cells would give
+about 37 ps of hold for about 83 ps of setup, if their figures add), but the first port hold rule chose the cell of largest gain in
+each of three rounds. ``flow/port_hold.tcl`` now judges each cell on the targeted branch,
+keeps the one that meets the branch's hold with the most setup left or else the one with the
+most hold for each picosecond of setup, for up to ``PORT_HOLD_ROUNDS`` (8) rounds.
+
+The procedure alone, first rule against the new one, on the same databases (no routing after):
+
+- top-hat partition, second-round database: 4 of 70 port-fed endpoints mended with 28 cells
+  against 5 with 34; the worst left at -21.3 ps in both; hold TNS -575.8 ps against -553.6 ps.
+  Most of the endpoints left miss hold and setup on the same branch, with less setup at SS
+  than twice the hold they lack at FF (``u_slave.head_data[0]``: -12.7 ps of hold, 16.6 ps of
+  setup), which no cell of the list mends.
+- stage, root-phase database with its extracted SPEF: 4 of 38 mended with 39 cells against 4
+  with 111; the 34 left at -9.7 ps at worst against -6.8 ps; hold TNS -3,526.9 ps against
+  -3,402.1 ps. Sixteen rounds gave the same as eight.
+
+The new rule has not yet run inside a physical ECO with routing.
+
+Port-register leaves aimed at both corners (trial, not kept)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Against the registers' mean clock arrival (234.7 ps at SS, 160.0 ps at FF in this database), the
+stream slave's port registers stand late by about the same at both corners: the leaf groups of
+``clknet_leaf_8_clk``, ``_1_``, ``_9_``, ``_11_`` and ``_12_`` at 35.4 to 37.3 ps at SS and 35.9
+to 38.1 ps at FF. A variant of ``flow/port_clock.tcl`` summed the offsets and misses of both
+corners in its choice of tree net. On the same database, with placement estimates for the new
+leaf nets and the port hold repair after it:
+
+- reach 40 um: 84 registers on 22 new leaves, 19 groups refused (no tree net brings them
+  half-way); the worst port register still 36.6 ps from the mean at SS and 36.8 ps at FF; after
+  port hold, setup -63.7 ps at SS and hold -47.1 ps at FF (from -6.6 and -28.9 ps).
+- reach 80 um: 130 registers on 36 new leaves, 3 groups refused; the worst port register -32.2
+  ps at SS and -28.8 ps at FF, now early; setup -72.0 ps at SS and hold -44.7 ps at FF before
+  port hold.
+
+Both are worse than the database they started from; the worst paths were not read. The variant
+was not kept: moving these registers without their neighbours trades the port paths for the
+paths inside the slave.
