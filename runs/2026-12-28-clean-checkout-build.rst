@@ -321,6 +321,32 @@ The machine and the build folder were kept. The stage's extraction and repair ph
 again by hand from the root phase's database (the two make steps that follow it in
 ``eco-route``), since ``make eco-route-morph_stage`` would run the root phase a second time.
 
+The stage's repair phase, routed incrementally
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Extraction of the root phase's database, then the repair phase (``ECO_PHASE=repair``, 10 threads,
+flow of commit f2822ef). Before the edits, on extracted parasitics: setup -51.6 ps at SS, hold
+-14.4 ps at SS and -45.2 ps at FF on ``clk``, -21.7 ps at FF on ``ring_clk``. Setup repair
+resized 43 cells and swapped the pins of one; port hold repair (first rule) mended 5 endpoints
+with 39 cells and left 34; ``repair_timing -hold`` inserted 54 buffers and ended with RSZ-0064;
+418 new or resized cells were legalised (at most 3.6 um). On global-route parasitics after the
+edits: setup +9.2 ps at SS, hold -11.5 ps at SS and -27.2 ps at FF on ``clk``.
+
+The ECO reported ``wires of 0 nets removed for routing again`` for the 414 nets that the
+incremental global route then routed: the changed nets had no wires left by then. In a trial on
+the top-hat partition's database, a net split by ``insert_buffer`` kept its wire through
+``detailed_placement``, so what removed them here was not found.
+
+Detailed route: three stops on pins without access (DRT-1231), each on another flop's scan-enable
+pin that the ECO had not touched, each followed by a new attempt; the fourth attempt ran
+its passes and held 2,140 violations from its fifth pass to its fifteenth (4,464 after the
+first; shorts 527 on M2, 213 on M3, 390 on M4, and end-of-line keep-outs). The mend's first round
+removed the wires of 29,091 nets round them: 40,030 violations after its first pass, 6,257 after
+its second, then another stop on a pin without access, and a new attempt from its start.
+
+The stage's repair phase now routes every net again as well (``ECO_REROUTE_ALL ?= 1`` in its
+configuration), as its root phase does.
+
 Delay cells on the stream inputs (trials without routing)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

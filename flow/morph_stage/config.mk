@@ -128,6 +128,13 @@ export ECO_ROOT_REROUTE_ALL ?= 1
 export ECO_REPAIR_DESIGN = 0
 export ECO_SETUP_SKIP_BUFFERING = 1
 export ECO_REPAIR_PARASITICS = placement
+# The repair phase routes every net again too. In the clean-checkout build,
+# after a root phase routed whole to 1 violation (4 h 24 min on 10 threads),
+# the repair phase's 418 new or resized cells, routed incrementally, stopped
+# three times on pins without access (DRT-1231) and then held 2,140
+# violations, mostly shorts on M2 to M4, from the fifth pass to the
+# fifteenth (runs/2026-12-28-clean-checkout-build.rst).
+export ECO_REROUTE_ALL ?= 1
 # The routed stage's detailed route left 26 violations at chord 1's extrema
 # bank 0 (FLOW_VARIANT s15): read_data[80], from the SRAM's pin on its east
 # edge to a hold cell under its south edge, was routed on M4 through the
