@@ -105,8 +105,15 @@ clean checkout (be5939b)    ``morph_tophat``  detailed route      --        --  
 clean checkout, ECO root    ``morph_stage``   ECO detailed        --        --         --         --             1,393   --
 clean, one ECO round        ``morph_tophat``  routed, sign-off    -11.7     -121.4     -32.7      0              0       1,873.8
 clean, second round         ``morph_tophat``  routed, slack only  -6.6      -14.4      -28.9      0              0       --
+clean, ECO root, all nets   ``morph_stage``   ECO detailed        --        --         --         --             1       --
+clean, ECO repair (GR)      ``morph_stage``   ECO global route    +9.2      0          -27.2      --             --      --
+clean, ECO repair, incr.    ``morph_stage``   ECO detailed        --        --         --         --             2,140   --
+port leaves, both corners   ``morph_tophat``  trial, no route     -72.0     --         -44.7      --             --      --
 ==========================  ================  ==================  ========  =========  =========  =============  ======  ===========
 
+The row "port leaves, both corners" is the flow's timer on the routed top-hat partition's SPEF,
+with placement estimates for its new leaf nets (reach 80 um), before hold repair; "clean, ECO
+repair (GR)" is the ECO's own report on global-route parasitics after its edits.
 Area is the flow's design area (cells and macros) after repair; for the first syntheses it is the
 standard-cell area alone. Hold is not judged before the clock tree. The
 stock tree trial was stopped in global routing, so its last slack is from the repair after the
@@ -164,8 +171,11 @@ Records:
   two sessions (the stage's route with 10 violations left after three mend rounds, its physical
   ECO's root phase stuck at 1,393 on its split clock nets, the top-hat partition's sign-off after
   one physical ECO round), the four flow faults that it found, the supply vias on the register
-  files made one M4 width lower, and a dry run of port-register leaves aimed early for the link
-  receiver
+  files made one M4 width lower, a dry run of port-register leaves aimed early for the link
+  receiver, the top-hat partition's stream-input window read from sign-off's reports, the
+  stage's root phase routed whole (1 violation) and its repair phase routed incrementally (2,140),
+  the port hold repair's new rule and the port-register leaves at both corners (trials without
+  routing)
 
 Pictures of the placed levels: ``morph_stage_placed.png``, ``morph_tophat_placed.png``,
 ``morph_top_placed.png``; of the routed levels: ``morph_tophat_routed.png``,
