@@ -32,10 +32,13 @@ hold -32.7 ps at FF on the stream slave's port-fed registers, VSS drop 1.02% aga
 the signed-off database had taken two rounds, which the recipe now runs too; after the second
 round `slack` alone still misses (setup -6.6 ps, hold -28.9 ps), below a clock branch whose first
 buffer drives a long wire. The stage's physical
-ECO did not finish in it (detailed route stopped by pins without access, then 1,393 violations
-that the router did not clear). The chain also found and fixed four faults of the flow, and the
-stage's supply vias on the register files, the cause of the top's `drc` markers, are now built
-one M4 width lower (not yet seen at the top).
+ECO did not finish in it: its root phase, routed incrementally, stopped on pins without access
+and held 1,393 violations; routed whole it ended with one (4 h 24 min on 10 threads), but the
+repair phase after it, routed incrementally, held 2,140 and its mend had not converged when this
+README was written, so that phase now routes every net again as well. The chain also found and
+fixed four faults of the flow, and the stage's supply vias on the register files, the cause of
+the top's `drc` markers, are now built one M4 width lower (a `drc` run on a top built on them is
+recorded in the same file).
 
 ## Targets and results
 
@@ -50,7 +53,7 @@ The stage's routed build `s15` and the top's routed database come from
 extracted parasitics) or the project's own checks (`make own-checks`, flat timing on each level's
 final netlist and SPEF). Estimates are named as such. The figures in this README come from the
 runs recorded up to commit 63c44da. The first `make signoff` from a clean checkout (commit be5939b,
-its later steps with the flow's fixes up to commit 56c3814) has reached sign-off on the top-hat
+its later steps with the flow's fixes up to commit f2822ef, and trials without routing, the port hold rule of commit c48deed among them) has reached sign-off on the top-hat
 partition alone, which fails there (above); its figures are in
 `runs/2026-12-28-clean-checkout-build.rst` and are not in the table.
 
@@ -92,7 +95,9 @@ Closed:
   register cluster (on the top-hat partition's insertion, with a late branch for the return
   station that stage 3 drives) with a slew limit on the partitions' pins, routing with a mend
   stage for what the router leaves, a Vt-swap ECO (`make eco-LEVEL`), a physical ECO (`make
-  eco-route-LEVEL`, with buffer splits of long routed nets and far clock sinks) and a placement
+  eco-route-LEVEL`, with buffer splits of long routed nets and far clock sinks, a port hold
+  repair that picks the delay cell with the most hold for the setup it takes on each port
+  branch, and every net routed again after its edits on both partitions) and a placement
   ECO (`make eco-move-LEVEL`) on the routed database, a hold trim by Vt swap judged one corner a
   session (`make trim-LEVEL`), SLVT recovery to LVT where setup allows (`make
   vt-recover-LEVEL`), the final stage and the partitions' LEF and Liberty (slow, typical, fast,
@@ -163,8 +168,18 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   violations from its sixth pass to its fifteenth, half of them on clock nets whose wires the
   phase had removed (the ring clock's level-3 nets that its clock splits cut, the clock's root
   net, the port-register leaves); the mend's first round, on 18,875 nets, stopped on another
-  such pin, and the step was ended. The top was not built in it
+  such pin, and the step was ended. Routed whole (`ECO_ROOT_REROUTE_ALL`), the root phase ended
+  with one violation after three mend rounds (an M3 spacing to VSS); the repair phase after it,
+  routed incrementally, held 2,140 violations, and the stage's repair phase now routes every net
+  again too (`ECO_REROUTE_ALL`), not yet run. The top was not built in it
   (`runs/2026-12-28-clean-checkout-build.rst`)
+- the port hold repair's new rule has run only in trials without routing: on the stage's
+  root-phase database it left the same 34 of 38 port-fed endpoints, the worst at -6.8 ps of
+  hold against -9.7 ps with the first rule; on the top-hat partition it mended 5 of 70 against 4,
+  since most of its stream endpoints lack hold at FF and setup at SS on the same branch, below
+  a clock branch whose delay is mostly wire. Port-register leaves aimed at both corners made
+  the top-hat partition worse in a trial (setup -72.0 ps, hold -44.7 ps, before hold repair)
+  and were not kept
 
 ## Running it
 
