@@ -347,6 +347,29 @@ its second, then another stop on a pin without access, and a new attempt from it
 The stage's repair phase now routes every net again as well (``ECO_REROUTE_ALL ?= 1`` in its
 configuration), as its root phase does.
 
+The top's drc on a stage with the lower supply vias (trial)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clone at commit f2822ef took a copy of the clean-checkout build (its files' times set after
+the clone's, in their order, so that make saw them as up to date; a plain copy made ORFS start
+again from synthesis) and ran ``make supply-vias-morph_stage``, ``make finish-morph_stage``,
+``make abstracts`` and ``make finish-morph_top NUM_CORES=4`` in the third session. The stage was
+its Vt-ECO database, without the physical ECO. The supply via step lowered one via definition
+and checked 32,639 vias (FLW-1052, FLW-1054, FLW-1055). The top was built from its synthesis
+to GDS on those views (routed in about 1 h 10 min on 4 threads).
+
+``signoff run signoff/morph_top.toml --only drc -j 4`` on that top, in this session (13,001 s)::
+
+    FAIL  drc          3 of 4 items passed, 13001 s
+            fail pending/*: nothing fails under the pending row morph_top:drc: remove the row
+            note: the deck ran on 570 of the die's 2850 windows; --seed draws others
+            note: 166110 markers lie in 16 rules that stock blocks break too, and are not judged
+
+``gds/wires``, ``gds/cells`` and the deck (258 rules) pass, ``drc_violations`` 0: the 261
+M4.W.3 markers of the recorded top are gone. The pending row ``morph_top:drc`` is removed. The
+windows are the command's own draw; the other 2,280 were not run. The timing of this top was
+not judged, since its stage is not the one that sign-off will see.
+
 Delay cells on the stream inputs (trials without routing)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -109,11 +109,13 @@ clean, ECO root, all nets   ``morph_stage``   ECO detailed        --        --  
 clean, ECO repair (GR)      ``morph_stage``   ECO global route    +9.2      0          -27.2      --             --      --
 clean, ECO repair, incr.    ``morph_stage``   ECO detailed        --        --         --         --             2,140   --
 port leaves, both corners   ``morph_tophat``  trial, no route     -72.0     --         -44.7      --             --      --
+lower vias, drc (trial)     ``morph_top``     routed, drc only    --        --         --         --             0       --
 ==========================  ================  ==================  ========  =========  =========  =============  ======  ===========
 
 The row "port leaves, both corners" is the flow's timer on the routed top-hat partition's SPEF,
 with placement estimates for its new leaf nets (reach 80 um), before hold repair; "clean, ECO
-repair (GR)" is the ECO's own report on global-route parasitics after its edits.
+repair (GR)" is the ECO's own report on global-route parasitics after its edits; "lower vias,
+drc (trial)" is sign-off's deck on 570 windows of a top built on the stage's Vt-ECO database.
 Area is the flow's design area (cells and macros) after repair; for the first syntheses it is the
 standard-cell area alone. Hold is not judged before the clock tree. The
 stock tree trial was stopped in global routing, so its last slack is from the repair after the
