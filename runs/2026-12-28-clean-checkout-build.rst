@@ -293,7 +293,7 @@ cell delay, for instance buffers in the strip in place of the long wires, or del
 smaller ratio between corners on their inputs. Neither was built in this session.
 
 The stage's root phase with every net routed again
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make eco-route-morph_stage CORES_morph_stage=10`` on the clean-checkout build with commit
 f2822ef (``ECO_ROOT_REROUTE_ALL = 1``), from the stage's Vt-ECO database. The root phase made
@@ -348,7 +348,7 @@ The stage's repair phase now routes every net again as well (``ECO_REROUTE_ALL ?
 configuration), as its root phase does.
 
 The top's drc on a stage with the lower supply vias (trial)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A clone at commit f2822ef took a copy of the clean-checkout build (its files' times set after
 the clone's, in their order, so that make saw them as up to date; a plain copy made ORFS start
@@ -371,7 +371,7 @@ windows are the command's own draw; the other 2,280 were not run. The timing of 
 not judged, since its stage is not the one that sign-off will see.
 
 Delay cells on the stream inputs (trials without routing)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A script of the session's own loaded the top-hat partition's second-round ``6_final`` database
 with its SPEF at SS and FF and the project SDC, as the physical ECO does; its worst slacks before
@@ -414,7 +414,7 @@ The procedure alone, first rule against the new one, on the same databases (no r
 The new rule has not yet run inside a physical ECO with routing.
 
 Port-register leaves aimed at both corners (trial, not kept)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Against the registers' mean clock arrival (234.7 ps at SS, 160.0 ps at FF in this database), the
 stream slave's port registers stand late by about the same at both corners: the leaf groups of
