@@ -342,7 +342,10 @@ pin that the ECO had not touched, each followed by a new attempt; the fourth att
 its passes and held 2,140 violations from its fifth pass to its fifteenth (4,464 after the
 first; shorts 527 on M2, 213 on M3, 390 on M4, and end-of-line keep-outs). The mend's first round
 removed the wires of 29,091 nets round them: 40,030 violations after its first pass, 6,257 after
-its second, then another stop on a pin without access, and a new attempt from its start.
+its second, then another stop on a pin without access; the second attempt stopped the same way
+after 43,577 and 9,755; the third went from 46,580 to 8,785 in seven passes and was ended at
+18:15, since it would not finish within the session, to give its cores to the top-hat
+partition's third round.
 
 The stage's repair phase now routes every net again as well (``ECO_REROUTE_ALL ?= 1`` in its
 configuration), as its root phase does.
@@ -411,7 +414,33 @@ The procedure alone, first rule against the new one, on the same databases (no r
   with 111; the 34 left at -9.7 ps at worst against -6.8 ps; hold TNS -3,526.9 ps against
   -3,402.1 ps. Sixteen rounds gave the same as eight.
 
-The new rule has not yet run inside a physical ECO with routing.
+The new rule ran inside a physical ECO with routing once, in the third round below.
+
+A third physical ECO round on the top-hat partition with the new rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the clone that built the trial top, pulled to commit 41af7ba, from the partition's
+second-round database (the clean-checkout build's, byte for byte): extraction, then the repair
+phase alone (its root phase has nothing to do here), on 10 threads. Setup repair resized 4 cells
+and inserted 4 buffers; port hold repair mended 5 endpoints with 54 cells and left 65;
+``repair_timing -hold`` ended with RSZ-0064; 63 new or resized cells were legalised and the
+wires of 14,271 nets removed. Detailed route: 6,618 violations after the first pass, 1,207, 881,
+then 2 and 0 at the end, with no mend (about 35 minutes). ``make finish-morph_tophat`` then
+took the database to GDS and views. No hold trim followed, where ``make signoff`` runs one
+after each round, and ``make signoff`` runs two rounds, not three.
+
+``signoff run signoff/morph_tophat.toml --only slack -j 8`` on it::
+
+    FAIL  slack        33 of 36 items passed, 89 s
+            fail setup/func/SS: -0.007863 ns (at least 0), s_axis_tdata[4] to u_slave.spare_data[4]$_DFFE_PP_/D; 2 of 5000 endpoints miss, by 0.008977 ns in all
+            fail hold/func/FF: -0.021188 ns (at least 0), s_axis_tdata[14] to u_slave.head_data[14]$_DFFE_PP_/D; 64 of 4988 endpoints miss, by 0.5758 ns in all
+            fail hold/shift/FF: -0.021188 ns (at least 0), s_axis_tdata[14] to u_slave.head_data[14]$_DFFE_PP_/D; 64 of 4988 endpoints miss, by 0.5758 ns in all
+
+Against the second round's ``--only slack`` run: hold at FF from -28.9 ps (65 endpoints, -643.8 ps in all)
+to -21.2 ps (64, -575.8 ps); setup at SS from -6.6 ps (4 endpoints, -14.4 ps) to -7.9 ps (2,
+-9.0 ps), on the same ``spare_data[4]`` path. The rule moves the stream endpoints a few
+picoseconds, as the trial without routing said, and does not close them: their window is
+closed by the clock, not by the choice of cell. The whole sign-off run was not repeated.
 
 Port-register leaves aimed at both corners (trial, not kept)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

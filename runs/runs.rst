@@ -110,6 +110,7 @@ clean, ECO repair (GR)      ``morph_stage``   ECO global route    +9.2      0   
 clean, ECO repair, incr.    ``morph_stage``   ECO detailed        --        --         --         --             2,140   --
 port leaves, both corners   ``morph_tophat``  trial, no route     -72.0     --         -44.7      --             --      --
 lower vias, drc (trial)     ``morph_top``     routed, drc only    --        --         --         --             0       --
+third round, new port hold  ``morph_tophat``  routed, slack only  -7.9      -9.0       -21.2      0              0       --
 ==========================  ================  ==================  ========  =========  =========  =============  ======  ===========
 
 The row "port leaves, both corners" is the flow's timer on the routed top-hat partition's SPEF,
@@ -176,8 +177,8 @@ Records:
   files made one M4 width lower, a dry run of port-register leaves aimed early for the link
   receiver, the top-hat partition's stream-input window read from sign-off's reports, the
   stage's root phase routed whole (1 violation) and its repair phase routed incrementally (2,140),
-  the port hold repair's new rule and the port-register leaves at both corners (trials without
-  routing)
+  the port hold repair's new rule (trials without routing, then a third ECO round on the top-hat
+  partition) and the port-register leaves at both corners (trial without routing)
 
 Pictures of the placed levels: ``morph_stage_placed.png``, ``morph_tophat_placed.png``,
 ``morph_top_placed.png``; of the routed levels: ``morph_tophat_routed.png``,

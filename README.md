@@ -35,8 +35,9 @@ round `slack` alone still misses (setup -6.6 ps, hold -28.9 ps), below a clock b
 buffer drives a long wire. The stage's physical
 ECO did not finish in it: its root phase, routed incrementally, stopped on pins without access
 and held 1,393 violations; routed whole it ended with one (4 h 24 min on 10 threads), but the
-repair phase after it, routed incrementally, held 2,140 and its mend had not converged when this
-README was written, so that phase now routes every net again as well. The chain also found and
+repair phase after it, routed incrementally, held 2,140, and its mend, stopped three more times
+by pins without access, stood at 8,785 when it was ended, so that phase now routes every net
+again as well. The chain also found and
 fixed four faults of the flow, and the stage's supply vias on the register files, the cause of
 the top's `drc` markers, are now built one M4 width lower: a trial top built on them passes `drc` (recorded in
 the same file).
@@ -54,7 +55,8 @@ The stage's routed build `s15` and the top's routed database come from
 extracted parasitics) or the project's own checks (`make own-checks`, flat timing on each level's
 final netlist and SPEF). Estimates are named as such. The figures in this README come from the
 runs recorded up to commit 63c44da. The first `make signoff` from a clean checkout (commit be5939b,
-its later steps with the flow's fixes up to commit f2822ef, and trials without routing, the port hold rule of commit c48deed among them) has reached sign-off on the top-hat
+its later steps with the flow's fixes up to commit f2822ef, trials without routing, the port hold rule of commit c48deed among them, and a third ECO round
+on the top-hat partition with commit 41af7ba) has reached sign-off on the top-hat
 partition alone, which fails there (above); its figures are in
 `runs/2026-12-28-clean-checkout-build.rst` and are not in the table.
 
@@ -177,11 +179,13 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   routed incrementally, held 2,140 violations, and the stage's repair phase now routes every net
   again too (`ECO_REROUTE_ALL`), not yet run. The top was not built in it
   (`runs/2026-12-28-clean-checkout-build.rst`)
-- the port hold repair's new rule has run only in trials without routing: on the stage's
-  root-phase database it left the same 34 of 38 port-fed endpoints, the worst at -6.8 ps of
-  hold against -9.7 ps with the first rule; on the top-hat partition it mended 5 of 70 against 4,
-  since most of its stream endpoints lack hold at FF and setup at SS on the same branch, below
-  a clock branch whose delay is mostly wire. Port-register leaves aimed at both corners made
+- the port hold repair's new rule: in a trial without routing on the stage's root-phase
+  database it left the same 34 of 38 port-fed endpoints, the worst at -6.8 ps of hold against
+  -9.7 ps with the first rule. In a third physical ECO round on the clean-checkout top-hat
+  partition (not part of `make signoff`), `--only slack` read hold -21.2 ps at FF on 64
+  endpoints (from -28.9 ps on 65) and setup -7.9 ps at SS on 2 (from -6.6 ps on 4): most of its
+  stream endpoints lack hold at FF and setup at SS on the same branch, below a clock branch
+  whose delay is mostly wire, which no delay cell mends. Port-register leaves aimed at both corners made
   the top-hat partition worse in a trial (setup -72.0 ps, hold -44.7 ps, before hold repair)
   and were not kept
 
