@@ -9,7 +9,8 @@
 # without guides, its pins' bounding box) come within DRT_MEND_REACH um of
 # one (the pins' box alone took 430 nets on the stage and 6,032 in a
 # physical ECO of the top-hat partition), and routes again with the rest held in place.
-# It repeats up to DRT_MEND_ROUNDS times; violations left after that stay
+# It repeats up to DRT_MEND_ROUNDS times, and stops early after a round that
+# removed no violation; violations left after that stay
 # listed in the router's report, with a warning, for sign-off to judge.
 
 proc drt_mend_env { name default } {
@@ -150,6 +151,7 @@ proc drt_mend { report } {
   set reach [expr { round([drt_mend_env DRT_MEND_REACH 2.0] * $dbu) }]
   set rounds [drt_mend_env DRT_MEND_ROUNDS 3]
   set end_iter [drt_mend_env DRT_MEND_END_ITERATION 20]
+  set last -1
   for { set round 1 } { 1 } { incr round } {
     lassign [drt_mend_read_report $report] boxes names
     if { [llength $boxes] == 0 } {
@@ -162,6 +164,16 @@ proc drt_mend { report } {
         (listed in $report)."
       return
     }
+    # A round that left as many violations as it found ends the mend: in
+    # the stage's physical ECO (root phase, every net routed again), each of
+    # the three rounds took about an hour and left the one violation that
+    # the route had left
+    if { $last >= 0 && [llength $boxes] >= $last } {
+      utl::warn FLW 959 "[llength $boxes] detailed-route violations remain after [expr { $round - 1 }]\
+        mend rounds; the last round removed none (listed in $report)."
+      return
+    }
+    set last [llength $boxes]
     # Nets named in a violation
     set victims {}
     foreach name $names {
