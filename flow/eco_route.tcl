@@ -170,6 +170,15 @@ if { $split_first } {
 }
 } elseif { $phase eq "repair" } {
 set_dont_use $::env(DONT_USE_CELLS)
+# ECO_PORT_HOLD_STRIP, a list of patterns, takes the delay cells off the
+# port branches of the matching endpoints, for port_hold_repair to build
+# again (flow/port_hold.tcl). The nets that it joins keep extracted
+# parasitics that no longer hold: they get placement estimates below.
+set stale_nets {}
+if { [info exists ::env(ECO_PORT_HOLD_STRIP)] && [string trim $::env(ECO_PORT_HOLD_STRIP)] ne "" } {
+  source $::env(FLOW_DIR)/port_hold.tcl
+  lappend stale_nets {*}[port_hold_strip $::env(ECO_PORT_HOLD_STRIP)]
+}
 # ECO_REPAIR_PARASITICS = placement: the nets that repair changes get
 # placement estimates, and every other net keeps its extracted parasitics
 # (read again over the estimate), rather than the global router's routes,
@@ -178,12 +187,20 @@ set_dont_use $::env(DONT_USE_CELLS)
 # remove_buffers instead (flow/port_hold.tcl), so it is not shown to be
 # needed; the stage's repair phase runs with it. The routes of the changed
 # nets are still made by the incremental global route below.
-if { [info exists ::env(ECO_REPAIR_PARASITICS)] && $::env(ECO_REPAIR_PARASITICS) eq "placement" } {
+if { ([info exists ::env(ECO_REPAIR_PARASITICS)] && $::env(ECO_REPAIR_PARASITICS) eq "placement")
+     || [llength $stale_nets] > 0 } {
   estimate_parasitics -placement
   foreach corner { slow fast } {
     read_spef -corner $corner $spef
   }
   utl::info FLW 1043 "Repair on extracted parasitics, with placement estimates for the nets that it changes."
+}
+if { [llength $stale_nets] > 0 } {
+  foreach name [lsort -unique $stale_nets] {
+    est::estimate_parasitic_net [get_nets $name]
+  }
+  utl::info FLW 1044 "Placement estimates for [llength [lsort -unique $stale_nets]] nets of the port hold strip."
+  eco_report "AFTER PORT HOLD STRIP"
 }
 # ECO_REPAIR_DESIGN = 0 leaves slew and capacitance to the splits: on the
 # stage, repair_design with the flow's margins put 124 buffers on nets that
@@ -211,7 +228,7 @@ unset_dont_use [get_lib_cells */HB*]
 # Port-fed endpoints first, since repair_timing leaves those whose delay
 # cells would take more setup than their path has (flow/port_hold.tcl)
 source $::env(FLOW_DIR)/port_hold.tcl
-port_hold_repair 5 5 {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+port_hold_repair 5 5 {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
   HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # The port-fed endpoints that port_hold_repair left can't meet hold with
 # their setup kept. repair_timing keeps a pass's cells only if the worst
@@ -321,6 +338,11 @@ utl::info FLW 971 "Physical ECO: wires of $destroyed nets removed for routing ag
 global_route -end_incremental {*}$grt_end_args
 estimate_parasitics -global_routing
 eco_report "AFTER PHYSICAL ECO, GLOBAL ROUTES"
+# ECO_STOP_AT_GLOBAL_ROUTE = 1 ends a trial here, with nothing written
+if { [info exists ::env(ECO_STOP_AT_GLOBAL_ROUTE)] && $::env(ECO_STOP_AT_GLOBAL_ROUTE) == 1 } {
+  utl::info FLW 1039 "Physical ECO trial ended at global route; nothing written."
+  exit 0
+}
 
 # DETAILED ROUTE AND FILL
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt -verbose 1]

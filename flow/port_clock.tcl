@@ -206,10 +206,14 @@ dict for { leaf iterms } $leaves {
 # The new nets have no parasitics yet; the others keep their extracted ones
 # (an estimate for all nets here read 68.3 ps where extraction read 47.5)
 set worst 0.0
+set means [dict create]
+foreach corner [port_clock_corners] {
+  dict set means $corner [mean_clock_arrival clk $corner]
+}
 foreach iterm [port_clock_registers] {
   set pin [port_clock_sta_pin $iterm]
   foreach corner [port_clock_corners] {
-    set off [expr { [port_clock_mid $pin $corner] - [mean_clock_arrival clk $corner] }]
+    set off [expr { [port_clock_mid $pin $corner] - [dict get $means $corner] }]
     if { abs($off) > abs($worst) } { set worst $off }
   }
 }

@@ -91,6 +91,55 @@ proc port_hold_branch { pin through } {
   return [list $setup $hold]
 }
 
+# The delay cells already on a port-fed branch, from the hold repairs of
+# the flow's earlier steps: HB4xp67 cells take about three times their FF
+# delay at SS, where BUFx2_ASAP7_75t_SL takes about twice. In the stage's
+# clean-checkout build, u_receiver.arrived[7] carried two HB4xp67_ASAP7_75t_R
+# (67.6 ps at FF, 205.7 ps at SS) and missed hold by 35.8 ps at FF with
+# 90.8 ps of setup at SS. port_hold_strip takes the HB* cells with a single
+# load off the worst hold path from the port to each endpoint whose instance
+# matches one of the patterns, so that port_hold_repair builds the branch
+# again from the cells that buy the most hold for the setup they take. It
+# returns the nets that now drive the endpoints' branches, whose extracted
+# parasitics no longer hold.
+proc port_hold_strip { patterns } {
+  set block [ord::get_db_block]
+  set stripped {}
+  set nets [dict create]
+  set ends [dict create]
+  foreach port [all_inputs -no_clocks] {
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      if { [llength [get_ports -quiet [get_full_name $pin]]] } { continue }
+      set name [get_full_name $pin]
+      foreach pattern $patterns {
+        if { [string match $pattern $name] } { dict set ends $name $pin }
+      }
+    }
+  }
+  dict for { name pin } $ends {
+    set path [lindex [find_timing_paths -to $pin -path_delay min -group_path_count 1] 0]
+    if { $path eq "" } { continue }
+    set cells {}
+    foreach step [[$path path] pins] {
+      if { [get_property $step direction] ne "output" } { continue }
+      if { [catch { get_cells -quiet -of_objects $step } inst] || [llength $inst] == 0 } { continue }
+      if { ![string match HB* [get_property $inst ref_name]] } { continue }
+      set loads [get_pins -quiet -of_objects [get_nets -of_objects $step] -filter "direction == input"]
+      if { [llength $loads] != 1 } { continue }
+      lappend cells [get_full_name $inst]
+    }
+    foreach cell $cells {
+      set inst [$block findInst $cell]
+      if { $inst eq "NULL" } { continue }
+      dict set nets [[[$inst findITerm A] getNet] getName] 1
+      port_hold_remove [$inst getName]
+      lappend stripped $cell
+    }
+  }
+  utl::info FLW 987 "Port hold strip: [llength $stripped] delay cells taken off the port branches of [dict size $ends] endpoints."
+  return [dict keys $nets]
+}
+
 # PORT_HOLD_ROUNDS cells at most on each endpoint (8 if unset). Each round
 # targets the endpoint's worst hold path and judges every cell of the list
 # on the paths through the target pin (the branch), since an endpoint with

@@ -128,6 +128,18 @@ export ECO_ROOT_REROUTE_ALL ?= 1
 export ECO_REPAIR_DESIGN = 0
 export ECO_SETUP_SKIP_BUFFERING = 1
 export ECO_REPAIR_PARASITICS = placement
+# The receiver's port-fed registers stand 23 to 31 ps after the mean at SS
+# and 19 to 28 ps after it at FF on the root phase's extracted database,
+# and each input carries two HB4xp67 cells from the global-route step's
+# hold repair (67.6 ps at FF, 205.7 ps at SS): with them, the port hold
+# repair mended 5 of 39 endpoints and left 34. Those cells come off, and
+# the repair builds each branch again from the cells with the least SS
+# delay for their FF delay (flow/port_hold.tcl). In a trial to global route
+# on that database, it took 68 cells off 34 endpoints and mended all 39
+# with 340 cells (16 rounds), and setup at SS read +24.9 ps at global route
+# against +13.9 without (runs/2026-12-28-clean-checkout-build.rst).
+export ECO_PORT_HOLD_STRIP = u_receiver.arrived?[0-9]*
+export PORT_HOLD_ROUNDS = 16
 # The repair phase routes every net again too. In the clean-checkout build,
 # after a root phase routed whole to 1 violation (4 h 24 min on 10 threads),
 # the repair phase's 418 new or resized cells, routed incrementally, stopped
