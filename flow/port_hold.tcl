@@ -137,7 +137,13 @@ proc port_hold_strip { patterns } {
     }
   }
   utl::info FLW 987 "Port hold strip: [llength $stripped] delay cells taken off the port branches of [dict size $ends] endpoints."
-  return [dict keys $nets]
+  # A recorded net is gone where a cell ahead of it came off later (a cell
+  # shared by several endpoints' branches, which had one load left)
+  set joined {}
+  foreach name [dict keys $nets] {
+    if { [$block findNet $name] ne "NULL" } { lappend joined $name }
+  }
+  return $joined
 }
 
 # PORT_HOLD_ROUNDS cells at most on each endpoint (8 if unset). Each round
