@@ -462,3 +462,71 @@ leaf nets and the port hold repair after it:
 Both are worse than the database they started from; the worst paths were not read. The variant
 was not kept: moving these registers without their neighbours trades the port paths for the
 paths inside the slave.
+
+The chain continued (28 December, fifth session)
+------------------------------------------------
+
+The machine and the build folder were kept. The detailed-route mend now ends after a round that
+removed no violation (``flow/drt_mend.tcl``, commit 7e054b5): in the stage's root phase each of
+its three rounds took about an hour and left the route's one violation.
+
+The receiver's port-fed registers on the root phase's database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read in sta sessions of one corner each, as sign-off reads them, on the root phase's database and
+its extracted SPEF, with the committed SDC (the budgets' reference register chosen by
+``at_mean_arrival`` in that session). The 34 ``u_receiver.arrived`` registers fed by
+``up_data``, ``up_pad`` and ``up_mark`` stand 18.3 to 30.9 ps after the mean at SS (368.4 ps)
+and 19.3 to 28.2 ps after it at FF (235.6 ps): the port-register leaves of the root phase, aimed
+at the mean on new nets without wires, came out late by the wires that they could not see. Before
+the repair phase their hold at FF read -19.1 to -35.8 ps and their setup at SS +57.5 to +91.3 ps.
+On ``arrived[7]`` (hold -35.6 ps at FF) the input passes two ``HB4xp67_ASAP7_75t_R`` cells from
+the global-route step's hold repair and the input buffer: 33.8 and 33.7 ps at FF for a rising
+edge, 103.4 and 102.3 ps at SS for a falling one. Its clock comes from ``clkbuf_3_0_0_clk_regs``
+(12 loads) through ``port_clock_leaf_6`` (``BUFx4_ASAP7_75t_SL``, 15 registers): 10.1 ps of wire
+to the leaf buffer, 22.5 ps in it and 7.4 ps of wire after it at FF.
+
+So the HB4 cells spend about three picoseconds of SS setup for each picosecond of FF hold, where
+``BUFx2_ASAP7_75t_SL`` spends about two, and the port hold repair, which only adds cells, could
+not undo them: in the repair phase below it mended 5 of 39 endpoints and left 34.
+
+The repair phase with every net routed again (stopped)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Extracted root-phase database, ``ECO_PHASE=repair``, flow of commit 7e054b5, 10 threads. Setup
+repair resized 43 cells; the port hold repair mended 5 endpoints with 100 cells and left 34
+(-7.2 to +1.8 ps of hold with 7.4 to 26.6 ps of setup); ``repair_timing -hold`` inserted 54
+buffers; 479 new or resized cells legalised; the wires of 68,604 nets removed. On global-route
+parasitics: setup +13.9 ps at SS; hold -11.5 ps at SS and -27.2 ps at FF on ``clk``, -86.1 and
+-112.5 ps on ``ring_clk`` (estimates). Detailed routing reached 300 violations in its eighth pass,
+and the run was ended for the one below, whose trial had mended every port-fed endpoint.
+
+Trials to global route
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each a repair phase on a copy of the root phase's database and its SPEF, ended at global route
+(``ECO_STOP_AT_GLOBAL_ROUTE=1``, ``PORT_HOLD_ROUNDS=16``, 4 threads):
+
+- Strip (``ECO_PORT_HOLD_STRIP``, ``flow/port_hold.tcl``): the ``HB*`` cells with one load on the
+  worst hold path from the port to each matching endpoint come off (their loads back on their
+  input nets, which then get placement estimates over the SPEF), and the port hold repair builds
+  the branches again, with ``BUFx2_ASAP7_75t_SL`` added to its cells. 68 cells off 34 endpoints;
+  the port hold repair mended all 39 port-fed endpoints with 340 cells and left none; after hold
+  repair (54 buffers) and the incremental global route, setup +24.9 ps at SS, hold as without
+  the strip (-11.5 ps at SS, -27.2 ps at FF on ``clk``).
+- Leaves moved earlier, then the strip: each port leaf's buffer kept its place and output net and
+  took its input from a tree point that brings its registers 25 ps before the mean (a bias for
+  the leaves with a receiver data register). All seven such leaves moved to
+  ``clknet_2_0_0_clk_regs``, about 31 ps earlier by the flow's estimate; the port hold repair
+  then mended 39 with 343 cells and left ``u_receiver.arrived_valid`` at -23.3 ps, whose leaf the
+  bias had moved too. A first attempt without the strip stopped in setup repair with EST-0104 (the
+  nets changed after the SPEF was read); with a bias of 45 ps the half-way rule refused four of
+  the seven leaves. Not kept.
+- The strip on the top-hat partition's third-round database (``u_slave`` endpoints): 86 cells off
+  71 endpoints; the port hold repair mended 11 with 401 cells and left 62 (worst -26.0 ps at
+  ``u_slave.head_data[13]``, 12.2 ps of setup). Its stream inputs lack setup and hold on the same
+  branch (above), which taking cells off does not change; the strip is not set for the top-hat
+  partition.
+
+The stage's configuration now sets ``ECO_PORT_HOLD_STRIP`` for the receiver's data registers and
+16 port hold rounds (commit 3a864a3).
