@@ -530,3 +530,44 @@ Each a repair phase on a copy of the root phase's database and its SPEF, ended a
 
 The stage's configuration now sets ``ECO_PORT_HOLD_STRIP`` for the receiver's data registers and
 16 port hold rounds (commit 3a864a3).
+
+The repair phase with the port hold strip, routed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Extracted root-phase database, ``ECO_PHASE=repair``, flow of commit 3a864a3, 14 threads (2 h 38
+min in all). The strip took 68 cells off 34 endpoints; setup repair resized 43 cells; the port
+hold repair mended all 39 port-fed endpoints with 340 cells; ``repair_timing -hold`` inserted 54
+buffers and ended with RSZ-0064 (-2.5 ps at chord 2's extrema bank 1 ``wd_in[65]``); 720 new or
+resized cells legalised; the wires of 68,501 nets removed. Detailed routing (1 h 12 min): 38,481
+violations after the first pass, 5 after the fifteenth. The mend's first round rerouted 922
+nets round them (59 minutes) and ended with 7, so the mend stopped (FLW-0959) and the database
+was written with them. ``make finish-morph_stage CORES_morph_stage=14`` followed (14 minutes).
+
+``signoff run signoff/morph_stage.toml --only slack,clocks,electrical,routing -j 14`` (pending
+list of commit 3a864a3, so the slack row still carried the old figures), no sign-off::
+
+    PASS  electrical   13 of 13 items passed, 412 s
+    OPEN  slack        33 of 36 items passed, 415 s
+            fail setup/func/SS: -0.011753 ns (at least 0), _96318_/QN to u_column_pass.u_input_buffer.g_quarter[3].pixels[0]$_DFF_P_/D; 27 of 39489 endpoints miss, by 0.09723 ns in all
+            fail hold/func/FF: -0.00453 ns (at least 0), u_column_pass.g_chord[2].u_chord.buffer_b[65]$_DFF_P_/QN to u_column_pass.g_chord[2].u_chord.u_extrema.g_bank[1].u_sram.u_macro/wd_in[65]; 1 of 39486 endpoints miss, by 0.00453 ns in all
+    FAIL  clocks       14 of 16 items passed, 788 s
+            fail slew/func/TT: 71.835 ps (at most 60), u_config.staged_radius_x[10]$_SDFFE_PN0P_/CLK; 5 of 18883 pins over
+    FAIL  routing      5 of 7 items passed, 1147 s
+            fail rules/Metal_Spacing/M3: 1 in .../routing/violations.txt: inst:u_column_pass.u_input_buffer.g_bank[2].u_sram.u_macro and u_column_pass.g_chord[0].u_chord.bank_2[31] at 134.037 75.305 um
+            fail rules/Metal_Spacing/M4: 1 in .../routing/violations.txt: inst:u_column_pass.u_input_buffer.g_bank[2].u_sram.u_macro and net9894 at 137.728 76.044 um
+
+(hold/shift/FF and slew/shift/TT repeat the func lines.) Every port-fed endpoint of the link
+receiver now meets hold at every corner; hold at SS is +21.7 ps and at FF -4.5 ps on the single
+SRAM write input that hold repair had left. Setup misses by 11.8 ps at SS on 27 endpoints, the
+input buffer's quarter registers and row registers such as ``u_column_pass.row_real[48][0]``
+(-8.2 ps), paths inside the stage that no repair after routing has looked at: the stage takes
+no hold trim or SLVT step in ``make signoff``. The port-register skew passes. Against the stage's
+recorded sign-off (setup -12.4 ps on 9 endpoints, hold -17.4 ps on 29), hold is mended and setup
+is about the same. Two things are worse: the ring clock's slew at 5 ``u_config`` register pins
+(71.8 ps at TT, where the recorded stage's worst clock pin read 57.7 ps; not yet read) and two spacing violations at input bank 2's
+edge, where this build's first route also left its last violations. The checks not run here
+(``drc``, ``lvs``, ``ir``, the RTL and bench checks) were left out for time; the stage's views
+and the top were not built again.
+
+The pending list now carries this build's figures for the stage's ``slack``, and rows for its
+``clocks`` and ``routing``.

@@ -111,12 +111,18 @@ clean, ECO repair, incr.    ``morph_stage``   ECO detailed        --        --  
 port leaves, both corners   ``morph_tophat``  trial, no route     -72.0     --         -44.7      --             --      --
 lower vias, drc (trial)     ``morph_top``     routed, drc only    --        --         --         --             0       --
 third round, new port hold  ``morph_tophat``  routed, slack only  -7.9      -9.0       -21.2      0              0       --
+clean, repair, all nets     ``morph_stage``   ECO global route    +13.9     0          -27.2      --             300     --
+port hold strip (trial)     ``morph_stage``   ECO global route    +24.9     0          -27.2      --             --      --
+port hold strip, routed     ``morph_stage``   routed, partial     -11.8     -97.2      -4.5       --             2       --
 ==========================  ================  ==================  ========  =========  =========  =============  ======  ===========
 
 The row "port leaves, both corners" is the flow's timer on the routed top-hat partition's SPEF,
 with placement estimates for its new leaf nets (reach 80 um), before hold repair; "clean, ECO
 repair (GR)" is the ECO's own report on global-route parasitics after its edits; "lower vias,
-drc (trial)" is sign-off's deck on 570 windows of a top built on the stage's Vt-ECO database.
+drc (trial)" is sign-off's deck on 570 windows of a top built on the stage's Vt-ECO database;
+"clean, repair, all nets" was stopped in detailed routing at its eighth pass (300 violations);
+"port hold strip, routed" is ``signoff run --only slack,clocks,electrical,routing`` on the
+finished stage, whose DRC column is sign-off's routing count.
 Area is the flow's design area (cells and macros) after repair; for the first syntheses it is the
 standard-cell area alone. Hold is not judged before the clock tree. The
 stock tree trial was stopped in global routing, so its last slack is from the repair after the
@@ -178,7 +184,10 @@ Records:
   receiver, the top-hat partition's stream-input window read from sign-off's reports, the
   stage's root phase routed whole (1 violation) and its repair phase routed incrementally (2,140),
   the port hold repair's new rule (trials without routing, then a third ECO round on the top-hat
-  partition) and the port-register leaves at both corners (trial without routing)
+  partition) and the port-register leaves at both corners (trial without routing); the
+  receiver's port-fed registers read one corner a session, the port hold strip (trials to global
+  route, then the stage's repair phase routed whole, finished and judged by sign-off's timing,
+  clock and routing checks)
 
 Pictures of the placed levels: ``morph_stage_placed.png``, ``morph_tophat_placed.png``,
 ``morph_top_placed.png``; of the routed levels: ``morph_tophat_routed.png``,

@@ -33,11 +33,14 @@ hold -32.7 ps at FF on the stream slave's port-fed registers, VSS drop 1.02% aga
 the signed-off database had taken two rounds, which the recipe now runs too; after the second
 round `slack` alone still misses (setup -6.6 ps, hold -28.9 ps), below a clock branch whose first
 buffer drives a long wire. The stage's physical
-ECO did not finish in it: its root phase, routed incrementally, stopped on pins without access
-and held 1,393 violations; routed whole it ended with one (4 h 24 min on 10 threads), but the
-repair phase after it, routed incrementally, held 2,140, and its mend, stopped three more times
-by pins without access, stood at 8,785 when it was ended, so that phase now routes every net
-again as well. The chain also found and
+ECO's root phase, routed incrementally, stopped on pins without access and held 1,393
+violations; routed whole it ended with one (4 h 24 min on 10 threads). Its repair phase now
+takes the global-route step's delay cells off the link receiver's port branches and builds them
+again from cells with less SS delay for their FF delay: routed whole and finished, the stage's
+hold misses by 4.5 ps at FF on one SRAM write input (every port-fed register meets hold, where
+the recorded stage missed by 17.4 ps on 29), setup by 11.8 ps at SS on 27 paths inside the
+input buffer, and `clocks` (ring clock slew 71.8 ps at TT) and `routing` (2 spacing violations)
+fail; the stage's other checks, its views and the top were not run on it. The chain also found and
 fixed four faults of the flow, and the stage's supply vias on the register files, the cause of
 the top's `drc` markers, are now built one M4 width lower: a trial top built on them passes `drc` (recorded in
 the same file).
@@ -55,9 +58,10 @@ The stage's routed build `s15` and the top's routed database come from
 extracted parasitics) or the project's own checks (`make own-checks`, flat timing on each level's
 final netlist and SPEF). Estimates are named as such. The figures in this README come from the
 runs recorded up to commit 63c44da. The first `make signoff` from a clean checkout (commit be5939b,
-its later steps with the flow's fixes up to commit f2822ef, trials without routing, the port hold rule of commit c48deed among them, and a third ECO round
-on the top-hat partition with commit 41af7ba) has reached sign-off on the top-hat
-partition alone, which fails there (above); its figures are in
+its later steps with the flow's fixes up to commit f2822ef, trials without routing, the port hold rule of commit c48deed among them, a third ECO round
+on the top-hat partition with commit 41af7ba, and the stage's repair phase with the port hold
+strip of commit 3a864a3) has reached sign-off on the top-hat partition (which fails there) and
+sign-off's timing, clock and routing checks on the stage (above); its figures are in
 `runs/2026-12-28-clean-checkout-build.rst` and are not in the table.
 
 | target | specification | measured | run |
@@ -100,7 +104,8 @@ Closed:
   stage for what the router leaves, a Vt-swap ECO (`make eco-LEVEL`), a physical ECO (`make
   eco-route-LEVEL`, with buffer splits of long routed nets and far clock sinks, a port hold
   repair that picks the delay cell with the most hold for the setup it takes on each port
-  branch, and every net routed again after its edits on both partitions) and a placement
+  branch, on the stage after taking the earlier delay cells off the receiver's port branches,
+  and every net routed again after its edits on both partitions) and a placement
   ECO (`make eco-move-LEVEL`) on the routed database, a hold trim by Vt swap judged one corner a
   session (`make trim-LEVEL`), SLVT recovery to LVT where setup allows (`make
   vt-recover-LEVEL`), the final stage and the partitions' LEF and Liberty (slow, typical, fast,
@@ -138,11 +143,18 @@ Closed:
   control output is unknown after reset at every level)
 
 Open (each sign-off miss stands in `signoff/pending` with its figure):
-- the stage's timing: hold -17.4 ps at FF on 29 endpoints, the link receiver's port-fed
-  registers, whose input budget leaves their delay cells no window (the cells take about three
-  times as long at SS as at FF, and the port hold repair left 33 endpoints with their setup
-  kept); setup -12.4 ps at SS on 9 endpoints (`step` into the input buffer's bank 2, after the
-  ECO's hold cells and routing)
+- the stage's timing: in its recorded sign-off, hold -17.4 ps at FF on 29 endpoints, the link
+  receiver's port-fed registers, whose delay cells took about three times as long at SS as at
+  FF (the port hold repair, which only added cells, left 33), and setup -12.4 ps at SS on 9
+  endpoints (`step` into the input buffer's bank 2). The repair phase now takes those cells off
+  and builds the branches again (`ECO_PORT_HOLD_STRIP`): on the clean-checkout build every
+  port-fed endpoint meets hold, and sign-off reads hold -4.5 ps at FF on one SRAM write input and
+  setup -11.8 ps at SS on 27 paths inside the input buffer, which no step after routing repairs
+  on the stage (`runs/2026-12-28-clean-checkout-build.rst`, checks `slack`, `clocks`,
+  `electrical` and `routing` only)
+- the stage's `clocks` and `routing` on the clean-checkout build: ring clock slew 71.8 ps at TT on
+  5 `u_config` pins (limit 60; not yet read) and 2 spacing violations at input bank 2's edge,
+  which the mend's one round did not clear (it now stops after a round that removes none)
 - the top: `clocks`, port-register skew 98.1 ps at SS against 44.4 ps. Its only `clk` registers on
   port paths are its scan chain's ends, and the cluster's two branches (the top-hat partition's
   insertion and the stage's) stand 180 ps apart with the mean between them. Ends moved to the mean
@@ -176,9 +188,10 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   net, the port-register leaves); the mend's first round, on 18,875 nets, stopped on another
   such pin, and the step was ended. Routed whole (`ECO_ROOT_REROUTE_ALL`), the root phase ended
   with one violation after three mend rounds (an M3 spacing to VSS); the repair phase after it,
-  routed incrementally, held 2,140 violations, and the stage's repair phase now routes every net
-  again too (`ECO_REROUTE_ALL`), not yet run. The top was not built in it
-  (`runs/2026-12-28-clean-checkout-build.rst`)
+  routed incrementally, held 2,140 violations. Routed whole, with the port hold strip, it ended
+  with 7 router violations (2 in sign-off's count), and the finished stage was judged by
+  sign-off's timing, clock and routing checks (above). The stage's remaining checks, its views
+  and the top were not run on it (`runs/2026-12-28-clean-checkout-build.rst`)
 - the port hold repair's new rule: in a trial without routing on the stage's root-phase
   database it left the same 34 of 38 port-fed endpoints, the worst at -6.8 ps of hold against
   -9.7 ps with the first rule. In a third physical ECO round on the clean-checkout top-hat
@@ -187,7 +200,8 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   stream endpoints lack hold at FF and setup at SS on the same branch, below a clock branch
   whose delay is mostly wire, which no delay cell mends. Port-register leaves aimed at both corners made
   the top-hat partition worse in a trial (setup -72.0 ps, hold -44.7 ps, before hold repair)
-  and were not kept
+  and were not kept; the port hold strip, tried on its third-round database, left 62 of its
+  port-fed endpoints (worst -26.0 ps) and is not set for it
 
 ## Running it
 
