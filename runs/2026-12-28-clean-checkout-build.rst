@@ -565,9 +565,20 @@ no hold trim or SLVT step in ``make signoff``. The port-register skew passes. Ag
 recorded sign-off (setup -12.4 ps on 9 endpoints, hold -17.4 ps on 29), hold is mended and setup
 is about the same. Two things are worse: the ring clock's slew at 5 ``u_config`` register pins
 (71.8 ps at TT, where the recorded stage's worst clock pin read 57.7 ps; not yet read) and two spacing violations at input bank 2's
-edge, where this build's first route also left its last violations. The checks not run here
-(``drc``, ``lvs``, ``ir``, the RTL and bench checks) were left out for time; the stage's views
-and the top were not built again.
+edge, where this build's first route also left its last violations. The stage's views and the top were not built again.
+
+``signoff run signoff/morph_stage.toml --only`` with every check but the timing and routing
+groups above and ``drc`` (``lock``, ``design``, ``bench``, ``coverage``, ``mutants``,
+``gatesim``, ``size``, ``equiv``, ``rtl``, ``structure``, ``crossings``, ``frozen``,
+``placement``, ``macros``, ``grid``, ``antenna``, ``power``, ``ir``, ``lvs``; 14 threads), no
+sign-off: 16 pass (``lvs``, ``gatesim``, ``equiv``, ``mutants``, ``bench`` and ``crossings``
+among them), ``frozen`` and ``antenna`` not applicable, and::
+
+    FAIL  ir           1 of 2 items passed, 1769 s
+            fail drop/VSS: 1.0843 % (at most 1), 7.59 mV at sram_clock10583 (205.146, 22.68)
+
+The worst VSS point is one of the SRAM clock delay cells that the root phase put in; the
+recorded stage read 0.92%. Its cause was not read. ``drc`` was not run on this build.
 
 The pending list now carries this build's figures for the stage's ``slack``, and rows for its
-``clocks`` and ``routing``.
+``clocks``, ``routing`` and ``ir``.
