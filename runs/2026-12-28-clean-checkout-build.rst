@@ -578,7 +578,9 @@ among them), ``frozen`` and ``antenna`` not applicable, and::
             fail drop/VSS: 1.0843 % (at most 1), 7.59 mV at sram_clock10583 (205.146, 22.68)
 
 The worst VSS point is one of the SRAM clock delay cells that the root phase put in; the
-recorded stage read 0.92%. Its cause was not read. ``drc`` was not run on this build.
+recorded stage read 0.92%. Its cause was not read. Not run on this build: ``drc``, ``sdc``,
+``constrained``, ``exceptions``, ``corners``, ``parasitics``, ``rebuilt``, ``levels``,
+``goals``, ``faults`` and ``record``.
 
 The pending list now carries this build's figures for the stage's ``slack``, and rows for its
 ``clocks``, ``routing`` and ``ir``.

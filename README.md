@@ -41,7 +41,8 @@ hold misses by 4.5 ps at FF on one SRAM write input (every port-fed register mee
 the recorded stage missed by 17.4 ps on 29), setup by 11.8 ps at SS on 27 paths inside the
 input buffer; `clocks` (ring clock slew 71.8 ps at TT), `routing` (2 spacing violations) and
 `ir` (VSS 1.08% against 1%) fail, 17 other checks pass (`lvs`, `gatesim`, `equiv` among them),
-and `drc`, the stage's views and the top were not run on it. The chain also found and
+and `drc`, the constraint checks (`sdc`, `constrained`, `exceptions`), `corners`, `parasitics`,
+`record` and the level checks, the stage's views and the top were not run on it. The chain also found and
 fixed four faults of the flow, and the stage's supply vias on the register files, the cause of
 the top's `drc` markers, are now built one M4 width lower: a trial top built on them passes `drc` (recorded in
 the same file).
@@ -62,7 +63,7 @@ runs recorded up to commit 63c44da. The first `make signoff` from a clean checko
 its later steps with the flow's fixes up to commit f2822ef, trials without routing, the port hold rule of commit c48deed among them, a third ECO round
 on the top-hat partition with commit 41af7ba, and the stage's repair phase with the port hold
 strip of commit 3a864a3) has reached sign-off on the top-hat partition (which fails there) and
-every sign-off check but `drc` on the stage (above); its figures are in
+20 of sign-off's checks on the stage (above); its figures are in
 `runs/2026-12-28-clean-checkout-build.rst` and are not in the table.
 
 | target | specification | measured | run |
@@ -151,11 +152,12 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   and builds the branches again (`ECO_PORT_HOLD_STRIP`): on the clean-checkout build every
   port-fed endpoint meets hold, and sign-off reads hold -4.5 ps at FF on one SRAM write input and
   setup -11.8 ps at SS on 27 paths inside the input buffer, which no step after routing repairs
-  on the stage (`runs/2026-12-28-clean-checkout-build.rst`; every check but `drc` run)
+  on the stage (`runs/2026-12-28-clean-checkout-build.rst`; 20 of sign-off's checks run)
 - the stage's `clocks`, `routing` and `ir` on the clean-checkout build: ring clock slew 71.8 ps
   at TT on 5 `u_config` pins (limit 60; not yet read), 2 spacing violations at input bank 2's
   edge, which the mend's one round did not clear (it now stops after a round that removes none),
-  and VSS drop 1.08% at an SRAM clock delay cell (limit 1%; not yet read); its `drc` was not run
+  and VSS drop 1.08% at an SRAM clock delay cell (limit 1%; not yet read); its `drc` and
+  constraint checks were not run
 - the top: `clocks`, port-register skew 98.1 ps at SS against 44.4 ps. Its only `clk` registers on
   port paths are its scan chain's ends, and the cluster's two branches (the top-hat partition's
   insertion and the stage's) stand 180 ps apart with the mean between them. Ends moved to the mean
@@ -190,8 +192,8 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   such pin, and the step was ended. Routed whole (`ECO_ROOT_REROUTE_ALL`), the root phase ended
   with one violation after three mend rounds (an M3 spacing to VSS); the repair phase after it,
   routed incrementally, held 2,140 violations. Routed whole, with the port hold strip, it ended
-  with 7 router violations (2 in sign-off's count), and the finished stage was judged by every
-  sign-off check but `drc`, in two `--only` runs (above). The stage's views and the top were not
+  with 7 router violations (2 in sign-off's count), and the finished stage was judged by 20 of
+  sign-off's checks, in two `--only` runs (above). The stage's views and the top were not
   built on it (`runs/2026-12-28-clean-checkout-build.rst`)
 - the port hold repair's new rule: in a trial without routing on the stage's root-phase
   database it left the same 34 of 38 port-fed endpoints, the worst at -6.8 ps of hold against
