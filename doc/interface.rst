@@ -123,7 +123,8 @@ credit. The receiver returns one ``credit`` pulse for every entry that it frees.
 resets to the receiver's depth, 16 for a stage and for ``ret_*``. Every row is 64 beats with
 ``last`` on beat 63, and ``mark`` appears only on beat 0 of a pad row. On a pad beat the data
 pixels carry no meaning, and a stage sends them as 0. After a core reset a stage sends nothing for
-its first 44 steps, and its first beat is beat 0 of a row.
+its first 44 steps. It then sends pad rows (data 0, mark 0), starting at beat 0 of a row, until the
+output of its first input beat.
 
 Ring frames
 -----------
@@ -135,7 +136,8 @@ order, with no flow control.
 bits      field     meaning
 ========  ========  =============================================================================
 [31:29]   op        0 none, 1 write, 2 read, 3 commit, 4 to 7 reserved and ignored
-[28]      done      set by the node that executed a write or answered a read
+[28]      done      sent as 0, set by the node that executed a write or answered a read, and never
+                    cleared
 [27:25]   hops      0 at node 0 addresses node 0, k + 1 at entry addresses stage k
 [24:21]   register  register offset
 [20:16]   zero      sent as 0, forwarded as received
@@ -266,7 +268,8 @@ FLUSH with no open stripe                       nothing, FLUSHED stays as it was
 FLUSH and an input beat within the              order free: the beat is the last of the stripe, or the first of
 synchroniser delay                              the next stripe (which then waits 16 pad rows)
 mark on its way and a new stripe                a stripe may start once 16 pad rows have followed the mark row,
-                                                before the mark returns, under the new set
+                                                before the mark returns, under the new set. While that stripe
+                                                waits for input, the mark waits and pending stays 1
 HEIGHT changed by a commit                      applies from the first stripe that starts after the mark
 mode and threshold changed by a commit          a beat takes the mode and threshold as it leaves the return buffer
                                                 and keeps them while it waits for ``m_axis_tready``. The drain has
@@ -337,9 +340,10 @@ during a stripe                 the stripe is lost, output stops, ``tready`` and
                                 reset, no partial row leaves after it, the first beat may be taken    flight on the ring are dropped
                                 at E6
 P1                              commit cancelled by a CANCEL mark after a new guard and drain,        commit cancelled by a CANCEL mark, COMMIT_CANCELLED
-                                COMMIT_CANCELLED, active defaults, staged keep the new set, stripes   set, staged to defaults, old set keeps running. A
-                                wait until 16 pad rows have followed that mark row                    frame not yet at node 0 is lost, and no commit
-                                                                                                      happens
+                                COMMIT_CANCELLED, active defaults, staged keep the new set, stripes   set (LAG_REFUSED as well only if the lag check had
+                                wait until 16 pad rows have followed that mark row                    already failed), staged to defaults, old set keeps
+                                                                                                      running. A frame not yet at node 0 is lost, and no
+                                                                                                      commit happens
 P2                              as P1                                                                 as P1
 P3                              as P1                                                                 as P1
 P4                              as P1 in every partition (none stays switched), COMMIT_CANCELLED      the commit completes, active is the committed set,

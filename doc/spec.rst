@@ -139,7 +139,9 @@ offered, the pad unit sends nothing and the chain waits.
 
 Outside a stripe, with no beat offered at a row boundary, the pad unit goes on sending pad rows
 while the chain holds real beats, so every stripe drains. It then stops and the chain holds still.
-From the launch of a mark until the mark has returned it sends pad rows in any case.
+From the launch of a mark until the mark has returned it sends pad rows whenever no stripe is
+open. A stripe that starts before the mark returns moves the mark only with its own beats, so
+pending stays 1 while that stripe waits for input.
 
 The stream slave holds up to two beats in its input buffer. A beat that must wait stays there,
 and ``s_axis_tready`` falls only when the buffer is full. After a core reset the pad unit starts
