@@ -48,7 +48,10 @@
       "+test=malformed",
       "+test=resets",
       "+test=ring",
-      "+test=stalls"
+      "+test=stalls",
+      "+test=flush_after_beat",
+      "+test=commit_after_beat",
+      "+test=flush_during_fill"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1016,6 +1016,102 @@ def run_ring():
     return case
 
 
+# Input order against FLUSH and commit. A ring op drives its frame from the next ring edge, ring_in
+# samples it one ring cycle later and node 0 takes it one ring cycle after that, so the frame reaches
+# node 0 9 to 14 clk cycles after the op starts. The waits below keep every frame far outside the
+# synchroniser delay of the beats that it must follow.
+
+
+def run_flush_after_beat():
+    """A one-beat stripe waits in the input buffer for the pad rows after a flushed stripe, and a
+    second FLUSH comes long after that beat was taken. The FLUSH must end it."""
+    case = Case("flush_after_beat", 901, 9000)
+    rows = texture(case.rng, 3)
+
+    case.stripe(rows[:2])
+    case.go()
+    case.wait_in()
+    case.wait_clk(40)
+    case.write(0, mm.TOPHAT_FLUSH, 0)
+    case.note()
+
+    # The beat cannot leave the buffer before 16 pad rows, 1,024 cycles after the first FLUSH
+    case.wait_clk(75)
+    case.send([(mm.pack_beat(rows[2][:4]), 1, 1, 0)])
+    case.go()
+    case.wait_in()
+    case.note()
+    case.wait_clk(100)
+    case.write(0, mm.TOPHAT_FLUSH, 0)
+    case.note()
+    case.sync()
+    case.wait_out()
+    case.read_status()
+    return case
+
+
+def run_commit_after_beat():
+    """The first two beats of a stripe wait in the input buffer behind the pad rows of the stripe
+    before it, and a commit frame comes long after they were taken. The stripe must run under the
+    old set, and the new set from the next stripe."""
+    case = Case("commit_after_beat", 911, 12000)
+    old = make_registers([], mode=0, height=2, threshold=0)
+    # Dilation with no chord enabled gives 0 everywhere, so no stripe under the new set passes for the old
+    new = make_registers([(mm.BYPASS, []), (mm.BYPASS, []), (mm.DILATION, [])], mode=3, height=2, threshold=1)
+    case.configure(old)
+    case.commit()
+    case.configure(new)
+    first = beats_of(scene(case.rng, 2))
+    second = beats_of(add_dots(scene(case.rng, 2), case.rng))
+    third = beats_of(scene(case.rng, 2))
+
+    # The first stripe ends by height, and the buffer fills with the second stripe's beats 0 and 1
+    case.send(first + second[:2])
+    case.go()
+    case.wait_in()
+    case.note()
+    case.wait_clk(400)
+    case.ring(mm.frame(mm.OP_COMMIT, 0, 0))
+    case.note()
+
+    case.send(second[2:] + third)
+    case.go()
+    case.sync()
+    case.poll()
+    case.wait_out()
+    case.read_status()
+    return case
+
+
+def run_flush_during_fill():
+    """Two beats of the next row wait in the input buffer while an early tlast's fill beats are
+    sent, and FLUSH comes long after they were taken. The stripe must end after a third row made
+    of those beats, filled."""
+    case = Case("flush_during_fill", 921, 9000)
+    rows = texture(case.rng, 3)
+    row_zero = beats_of(rows[:1])
+    row_one = [(mm.pack_beat(rows[1][:4]), 1, 0, 0)]
+    row_two = [(mm.pack_beat(rows[2][4 * beat:4 * beat + 4]), 0, 0, 0) for beat in range(2)]
+
+    # The 63 fill beats leave about 60 cycles from the last beat taken to the end of the row
+    case.send(row_zero + row_one + row_two)
+    case.go()
+    case.wait_in()
+    case.note()
+    case.wait_clk(15)
+    case.write(0, mm.TOPHAT_FLUSH, 0)
+    case.note()
+    case.sync()
+
+    # Next stripe well after the flushed one has ended
+    case.wait_clk(1500)
+    case.stripe(texture(case.rng, 1))
+    case.flush()
+    case.wait_out()
+    case.read_status()
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "chord_sweep": run_chord_sweep,
@@ -1025,10 +1121,20 @@ RUNS = {
     "malformed": run_malformed,
     "stalls": run_stalls,
     "ring": run_ring,
+    "flush_after_beat": run_flush_after_beat,
+    "commit_after_beat": run_commit_after_beat,
+    "flush_during_fill": run_flush_during_fill,
 }
 
 
 FORMAT_ERRORS = mm.EARLY_TLAST | mm.LATE_TLAST | mm.EARLY_TUSER | mm.MISSING_TUSER
+
+# Format errors made on purpose
+FORMAT_ERRORS_ALLOWED = {
+    "malformed": FORMAT_ERRORS,
+    "flush_after_beat": mm.EARLY_TLAST,
+    "flush_during_fill": mm.EARLY_TLAST,
+}
 
 
 def main(arguments):
@@ -1038,8 +1144,7 @@ def main(arguments):
         arguments = arguments[2:]
     for name in arguments or RUNS:
         case = RUNS[name]()
-        if name != "malformed":
-            assert not case.engine.sticky & FORMAT_ERRORS, name
+        assert not case.engine.sticky & FORMAT_ERRORS & ~FORMAT_ERRORS_ALLOWED.get(name, 0), name
         total = case.write_files()
         print("%-16s %6d input beats %6d output beats %5d program words" %
               (name, len(case.inputs), total, len(case.program)))

@@ -991,8 +991,8 @@ module morph_tb;
                     end
                 end
                 OP_NOTE: begin
-                    $display("NOTE: step %0d at cycle %0d (input %0d, output %0d)",
-                             argument_b, cycle, input_index, output_index);
+                    $display("NOTE: step %0d at cycle %0d (input %0d, output %0d, s_axis_tready %b)",
+                             argument_b, cycle, input_index, output_index, s_axis_tready);
                 end
                 OP_END: begin
                     expected_total = argument_b;
