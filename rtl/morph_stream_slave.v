@@ -11,6 +11,8 @@ module morph_stream_slave (
 
     input  wire [15:0] height,        // rows a stripe, 0 for no limit
     input  wire        flush,         // end the open stripe at its row boundary
+    input  wire        commit_hold,   // a commit's HOLD, for the beats buffered before it
+    output wire        beats_before_commit,
 
     output wire        beat_valid,
     output wire [31:0] beat_data,
@@ -38,6 +40,15 @@ module morph_stream_slave (
     reg         spare_valid;
     reg         ready;
 
+    // ORDER MARKS
+    // A FLUSH or a commit HOLD is ordered after the beats already taken at
+    // s_axis, so it marks the youngest buffered beat and acts as that beat
+    // leaves the buffer.
+    reg         head_flush;
+    reg         spare_flush;
+    reg         head_commit;
+    reg         spare_commit;
+
     // FRAMING STATE
     reg  [5:0]  beat;                 // position in the current row
     reg  [15:0] rows_left;            // rows still to come in the open stripe
@@ -59,9 +70,25 @@ module morph_stream_slave (
     wire        height_reached;
     wire        flush_now;
     wire        tuser_now;
+    wire        flush_direct;
+    wire        flush_release;
+    wire        head_flush_now;
+    wire        spare_flush_now;
+    wire        head_commit_now;
+    wire        spare_commit_now;
 
     assign push = s_axis_tvalid & ready;
     assign s_axis_tready = ready;
+
+    // FLUSH AND HOLD ORDER
+    // A beat pushed in the same cycle counts as taken after them.
+    assign flush_direct = flush & ~head_valid;
+    assign head_flush_now = head_flush | (flush & head_valid & ~spare_valid);
+    assign spare_flush_now = spare_flush | (flush & spare_valid);
+    assign head_commit_now = head_commit | (commit_hold & head_valid & ~spare_valid);
+    assign spare_commit_now = spare_commit | (commit_hold & spare_valid);
+    assign flush_release = pop & head_flush_now;
+    assign beats_before_commit = head_commit | spare_commit;
 
     // OFFER TO THE PAD UNIT
     // A tuser beat or a pending flush holds the head while the stripe is open, so
@@ -106,6 +133,25 @@ module morph_stream_slave (
                 end
             end
             ready <= ~(head_valid & spare_valid & ~pop) & ~(head_valid & ~spare_valid & ~pop & push);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            head_flush <= 1'b0;
+            spare_flush <= 1'b0;
+            head_commit <= 1'b0;
+            spare_commit <= 1'b0;
+        end else if (pop) begin
+            head_flush <= spare_valid & spare_flush_now;
+            head_commit <= spare_valid & spare_commit_now;
+            spare_flush <= 1'b0;
+            spare_commit <= 1'b0;
+        end else begin
+            head_flush <= head_flush_now;
+            head_commit <= head_commit_now;
+            spare_flush <= spare_flush_now;
+            spare_commit <= spare_commit_now;
         end
     end
 
@@ -187,7 +233,7 @@ module morph_stream_slave (
             end
 
             // flush or early tuser ends the stripe at its row boundary
-            if (flush) begin
+            if (flush_direct | flush_release) begin
                 flush_pending <= 1'b1;
             end else if (flush_pending & (~stripe_open | ~filling)) begin
                 flush_pending <= 1'b0;
@@ -266,6 +312,8 @@ module morph_stream_slave (
             assert (~(take_real & ~stripe_open) | (beat == 6'd0));
             assert (~filling | stripe_open);
             assert (~(head_valid & spare_valid & ready));
+            assert (head_valid | ~(head_flush | head_commit));
+            assert (spare_valid | ~(spare_flush | spare_commit));
         end
     end
 

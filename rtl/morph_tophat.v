@@ -67,6 +67,8 @@ module morph_tophat (
     wire [7:0]  threshold;
     wire        flush;
     wire        hold_stripes;
+    wire        commit_hold;
+    wire        beats_before_commit;
     wire        request_pad_rows;
     wire        at_pad_row_start;
     wire        launch_mark;
@@ -90,6 +92,8 @@ module morph_tophat (
         .ring_out_valid     (ring_out_valid),
         .ring_out_data      (ring_out_data),
         .hold_stripes       (hold_stripes),
+        .commit_hold        (commit_hold),
+        .beats_before_commit (beats_before_commit),
         .request_pad_rows   (request_pad_rows),
         .stripe_open        (stripe_open),
         .fifo_empty         (original_empty),
@@ -125,6 +129,8 @@ module morph_tophat (
         .s_axis_tuser  (s_axis_tuser),
         .height        (height),
         .flush         (flush),
+        .commit_hold   (commit_hold),
+        .beats_before_commit (beats_before_commit),
         .beat_valid    (beat_valid),
         .beat_data     (beat_data),
         .beat_fill     (beat_fill),

@@ -14,6 +14,8 @@ module morph_tophat_config #(
     output wire [31:0] ring_out_data,
 
     output wire        hold_stripes,       // no new stripe may start
+    output wire        commit_hold,        // HOLD, to mark the buffered beats
+    input  wire        beats_before_commit,
     output wire        request_pad_rows,   // send pad rows even when idle
     input  wire        stripe_open,
     input  wire        fifo_empty,
@@ -312,7 +314,7 @@ module morph_tophat_config #(
                 end
             end
             DRAIN: begin
-                if (guard[6] && !stripe_open && fifo_empty) begin
+                if (guard[6] && !stripe_open && !beats_before_commit && fifo_empty) begin
                     state_next = CHECK;
                 end
             end
@@ -353,6 +355,7 @@ module morph_tophat_config #(
     // its clk domain before any mark can follow it.
     assign hold = (state == IDLE) && commit_request_sync;
     assign restart = (state == CANCEL_CHECK) && commit_request_sync;
+    assign commit_hold = hold || restart;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -390,7 +393,9 @@ module morph_tophat_config #(
     end
 
     // MARK LAUNCH
-    assign hold_stripes = (state == CANCEL_CHECK) || (state == DRAIN) || (state == CHECK) || (state == LAUNCH);
+    // Beats taken at s_axis before the HOLD may still start their stripe
+    assign hold_stripes = ((state == CANCEL_CHECK) || (state == DRAIN) || (state == CHECK) || (state == LAUNCH))
+                          && !beats_before_commit;
     assign request_pad_rows = (state == LAUNCH) || (state == WAIT_RETURN);
     assign launch_mark = (state == LAUNCH) && at_pad_row_start;
     assign launch_cancel = cancel || !commit_request_sync;
