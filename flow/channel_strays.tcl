@@ -111,3 +111,45 @@ proc channel_strays_legal { passes } {
     utl::warn FLW 934 "$left cells still join two bank channels after $passes passes."
   }
 }
+
+# CHANNEL REGISTERS
+# The delay's bank registers stand in the pin channels beside the bank pins
+# that they drive, up to 80 um above the strip. The tree builder then put
+# its root and first level in a channel, and their wires up and back down
+# made one branch of the tree mostly wire, so arrivals on it moved apart
+# from the mean between SS and FF (the top-hat partition's stream inputs
+# lost their hold and setup window). Every register in a channel moves into
+# the strip below its channel's mouth before the tree; the legaliser places it.
+proc channel_registers { { depth 0.5 } } {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set banks {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] == "fakeram_256x128" } {
+      lappend banks [list [[$inst getBBox] xMin] $inst]
+    }
+  }
+  set banks [lsort -integer -index 0 $banks]
+  set moved 0
+  foreach { left right } $banks {
+    set left [lindex $left 1]
+    set right [lindex $right 1]
+    set x0 [[$left getBBox] xMax]
+    set x1 [[$right getBBox] xMin]
+    set y0 [expr { min([[$left getBBox] yMin], [[$right getBBox] yMin]) }]
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if { [$inst isFixed] || !([string match *DFF* $master] || [string match SDF* $master]) } {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if { $x > $x0 && $x < $x1 && $y >= $y0 } {
+        $inst setLocation $x [expr { $y0 - [[$inst getMaster] getHeight] - round($depth * $micron) }]
+        $inst setPlacementStatus PLACED
+        incr moved
+      }
+    }
+  }
+  utl::info FLW 1060 "$moved registers moved from the bank channels into the strip."
+  return $moved
+}

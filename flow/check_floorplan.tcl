@@ -21,7 +21,6 @@ proc box_um { box } {
 
 # TARGETS
 set utilisation_target 0.53
-set utilisation_window 0.06
 set min_bank_channel 16.0
 set max_top_channel 10.0
 set layer_limit [dict create morph_stage M5 morph_tophat M5 morph_top M7]
@@ -76,14 +75,18 @@ if { $unplaced > 0 } {
 }
 
 # UTILISATION
-# Cells, taps and macros over the core, for a partition
+# Cells, taps and macros over the core, for a partition. The core height is
+# a whole number of rows, so the target holds to half a row of core.
 if { $design != "morph_top" } {
   set utilisation [expr { ($cell_area + $macro_area) / $core_area }]
-  puts [format "Utilisation %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
-    [expr { 100 * $utilisation }] $cell_area $macro_area $core_area]
-  if { abs($utilisation - $utilisation_target) > $utilisation_window } {
-    fail [format "Utilisation %.1f%% is outside %.0f%% +- %.0f points." \
-      [expr { 100 * $utilisation }] [expr { 100 * $utilisation_target }] [expr { 100 * $utilisation_window }]]
+  set site_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+  set tolerance [expr { $utilisation_target * 0.5 * $site_height / ($core_y1 - $core_y0) }]
+  puts [format "Utilisation %.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.0f%% +- %.2f points" \
+    [expr { 100 * $utilisation }] $cell_area $macro_area $core_area [expr { 100 * $utilisation_target }] \
+    [expr { 100 * $tolerance }]]
+  if { abs($utilisation - $utilisation_target) > $tolerance } {
+    fail [format "Utilisation %.2f%% is outside %.0f%% +- %.2f points." \
+      [expr { 100 * $utilisation }] [expr { 100 * $utilisation_target }] [expr { 100 * $tolerance }]]
   }
 }
 

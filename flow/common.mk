@@ -84,6 +84,7 @@ export SRAM_CLOCK_LEAD ?= 50
 export SRAM_CLOCK_REFERENCE ?= mean
 # Gated branch roots beside their clock gates (flow/cts_repair.tcl)
 export CTS_GATE_ROOTS ?= 0
+export CTS_STRIP_REGISTERS ?= 0
 # Delay between a partition's clock port and its tree (flow/cts_repair.tcl), in ps at SS; none by default
 export CTS_ROOT_DELAY_PS ?= 0
 export CTS_ROOT_DELAY_CELL ?= BUFx4_ASAP7_75t_L

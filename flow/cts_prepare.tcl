@@ -1,3 +1,19 @@
+# CHANNEL REGISTERS
+if { $::env(CTS_STRIP_REGISTERS) } {
+  source $::env(FLOW_DIR)/channel_strays.tcl
+  if { [channel_registers] > 0 } {
+    set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+      -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+    detailed_placement
+    check_placement
+    set left [channel_registers]
+    if { $left > 0 } {
+      detailed_placement
+      utl::warn FLW 1061 "$left registers stood in the bank channels again after legalisation."
+    }
+  }
+}
+
 # CLOCK WIRES
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on M5, which has 19.
 set_wire_rc -clock -layer M5

@@ -1,10 +1,9 @@
 # Partition outlines, shared by each partition's own flow and by the top.
 # Core widths follow from the bank rows and their pin channels, heights
-# from 53% utilisation at the first synthesis (see the plan). The top-hat
-# partition keeps its first height with wider channels, at 48.7%, because
-# its logic strip must carry the delay's read and write buses.
+# from 53% utilisation of the placed netlist (cells with scan flops, taps
+# and macros, before timing repair), in whole rows of 0.27 um.
 export STAGE_CORE_WIDTH ?= 300.024
-export STAGE_CORE_HEIGHT ?= 158.22
+export STAGE_CORE_HEIGHT ?= 159.57
 export TOPHAT_CORE_WIDTH ?= 220.050
 export TOPHAT_CORE_HEIGHT ?= 120.69
 export PARTITION_MARGIN = 1.08
