@@ -18,6 +18,11 @@ export CHANNEL_DENSITY = 1
 export CHANNEL_BUFFERS = 1
 export GPL_TIMING_DRIVEN = 0
 
+# CLOCK TREE
+# The delay's bank registers move from the channels into the strip before
+# the tree (flow/channel_strays.tcl), so that the tree stands in the strip.
+export CTS_STRIP_REGISTERS = 1
+
 # PLACEMENT AND ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
