@@ -106,7 +106,7 @@ First review round
        16 um is needed. The top-hat partition has 11.1 um.
      - high
      - Pin channels of at least 16 um (26.5 um in a stage at 3 chords, 21.5 um in the top-hat,
-       kept nearly empty there), a stage 300 um wide and the top-hat 220 um, die 1,490.6 x 180.3.
+       kept nearly empty there), a stage 300 um wide and the top-hat 220 um, die 1,490.6 x 181.6.
      - global route of each partition with no overflow, congestion map kept
      - top-hat: 0 overflows at placement and after the tree, detailed routing and sign-off's
        routing check clean; stage: 91 overflows after the tree at a 20% layer adjustment, left to
@@ -114,10 +114,12 @@ First review round
    * - R11
      - 266 x 150 um at 53% leaves 3,885 um2 for cells, and 10,240 scan flops alone take 3,732 um2.
      - high
-     - The outline follows from the counted area at 53%: 300.0 x 158.2 um for a stage core,
-       200.0 x 120.7 um for the top-hat core.
-     - utilisation check on the placed partitions (flow/check_floorplan.tcl)
-     - passing: 53.5% in the stage, 53.6% in the top-hat after placement
+     - The outline follows from the placed area at 53%: 300.0 x 159.6 um for a stage core. The
+       top-hat core stays 220.1 x 120.7 um, since the 53% outline did not route.
+     - utilisation check, to 53% within half a row of core, on the placed stage in CI and on
+       every final database in the own checks (flow/check_floorplan.tcl)
+     - stage: 53.04% placed (passing), routed not yet measured on this outline (56.0% on the
+       158.2 um outline); top-hat: 48.7% placed, open (a 110.7 um core overflowed global route)
    * - R12
      - Stage 1 to stage 2 at FF. OCV on about 340 ps of non-common clock and the sender's 30 ps
        port-register offset leave 34 ps of hold uncovered.

@@ -1,7 +1,7 @@
 Taaffeite-MORPH integration notes
 =================================
 
-Taaffeite-MORPH is handed over as one hard block, ``morph_top``, of 1,490.646 x 180.28 um. It holds
+Taaffeite-MORPH is handed over as one hard block, ``morph_top``, of 1,490.646 x 181.63 um. It holds
 the top-hat partition ``u_tophat`` at the west end and the four stage partitions ``u_stage0`` to
 ``u_stage3`` eastward in cascade order, with the top's own logic in the channels and margins. The
 pixel pipeline runs on ``clk`` at 1.125 GHz and the configuration ring on ``ring_clk`` at 250 MHz,
@@ -362,7 +362,7 @@ Open
   pin-referenced 463 ps yet.
 * Insertion over both levels reaches 740 ps at SS against the 595 ps target; the H-tree's tap
   spread is 16 ps at SS.
-* The top has 47.4 um of free height above the top-hat partition, which misses the target of at
+* The top has 48.8 um of free height above the top-hat partition, which misses the target of at
   most 10 um for top channels. The block outline does not change with it.
 * Cell power comes from sign-off's ``power`` check on each level (the stage 106.2 mW with its
   macros); the sustained workload's own figure has not been computed.

@@ -634,7 +634,7 @@ and the NoC to the south. The partitions follow the data flow from west to east.
    +-------------------------------------------------------------------------------+
    |              +-------------+ +-------------+ +-------------+ +-------------+ |
    |  +---------+ |  u_stage0   | |  u_stage1   | |  u_stage2   | |  u_stage3   | |
-   |  |u_tophat | | 302 x 160   | | 302 x 160   | | 302 x 160   | | 302 x 160   | |
+   |  |u_tophat | | 302 x 162   | | 302 x 162   | | 302 x 162   | | 302 x 162   | |
    |  |222 x 123| |             | |             | |             | |             | |
    |  +---------+ +-------------+ +-------------+ +-------------+ +-------------+ |
    +-------------------------------------------------------------------------------+
@@ -643,15 +643,15 @@ and the NoC to the south. The partitions follow the data flow from west to east.
 =====================  ======================  ===============================================
 item                   size (um)               place (lower left, um)
 =====================  ======================  ===============================================
-die                    1,490.646 x 180.28
+die                    1,490.646 x 181.63
 ``u_tophat``           222.210 x 122.85        x = 9.984, y = 9.984
-``u_stage0..3``        302.184 x 160.38 each   x = 242.160, 554.304, 866.448, 1,178.592, y = 9.984
+``u_stage0..3``        302.184 x 161.73 each   x = 242.160, 554.304, 866.448, 1,178.592, y = 9.984
 channels and margins   9.984                   between partitions, west, south and over the stages
 =====================  ======================  ===============================================
 
 Each partition is its core and a margin of 1.08 um that keeps cells off its pins. The north
 margin over the stages is 9.92 um and the east margin 9.85 um. Over the top-hat partition the top
-has 47.4 um of free height, because the die height follows the stage and the top-hat partition is
+has 48.8 um of free height, because the die height follows the stage and the top-hat partition is
 shorter. Matching the heights would drop the top-hat partition to about 36% utilisation, so we
 leave that area to the top. This margin misses the target of at most 10 um for top channels and
 stays open.
@@ -672,25 +672,29 @@ of that outline overflowed 3,852 times over the banks, because logic and placeme
 channel were wired to the next channel across the banks, and 1,024 read and 128 write bits of the
 delay cross its logic strip. The top-hat partition is now 220.05 um wide with channels of 21.5 um
 that the placer keeps nearly empty, and it keeps its first height, so its strip stays 34 um tall.
-Its utilisation is 48.7% against the target of 53%.
+Its utilisation is 48.7% against the target of 53%. The core that gives 53% (110.70 um tall) leaves
+a strip of about 24 um, and global routing of it kept about 5,000 congested edges on the delay's
+read buses after 25 rounds, where the 120.69 um core has none.
 
 *Heights from area.* Utilisation is cells plus macros over the core area, 53% in both partitions.
-The cell area is the first synthesis in the flow plus the growth of every flop when it becomes a
-scan flop (0.0729 um2 from DFFHQNx1 to SDFHx1).
+It is judged on the placed netlist before timing repair: the synthesised cells with their scan flops,
+taps and tie cells. The core height is a whole number of rows of 0.27 um, so the target holds to
+half a row, 0.53 x 0.135 um / core height (0.045 points in a stage, 0.059 in the top-hat
+partition). The tree, the repairs and the hold cells come on top of this area after placement, and
+the check also reads them on a final database.
 
 =====================================  ==================  ==================
 item                                   ``morph_stage``     ``morph_tophat``
 =====================================  ==================  ==================
 cells at first synthesis               62,361              10,823
-flip-flops                             18,881              1,946
-standard-cell area (um2)               9,437.6             1,390.5
-with scan flops (um2)                  10,814.0            1,532.4
+standard-cell area, placed (um2)       11,043              1,696
 macro area (um2)                       14,351.2            11,235.8
-core at 53% (um2)                      47,481              24,091
-core width x height (um)               300.024 x 158.22    220.050 x 120.69
+core at 53% (um2)                      47,914              24,400
+core width x height (um)               300.024 x 159.57    220.050 x 120.69
+utilisation, placed                    53.04%              48.7%
 =====================================  ==================  ==================
 
-The core heights are rounded to whole rows of 0.27 um. The top's own logic is 378 cells
+The top's own logic is 378 cells
 (148 flops, 59.4 um2), which stands in the channels and margins.
 
 *Inside a stage.* The 10 banks stand in one row along the north edge, in mirrored pairs with their
