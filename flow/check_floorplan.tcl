@@ -81,11 +81,11 @@ if { $design != "morph_top" } {
   set utilisation [expr { ($cell_area + $macro_area) / $core_area }]
   set site_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
   set tolerance [expr { $utilisation_target * 0.5 * $site_height / ($core_y1 - $core_y0) }]
-  puts [format "Utilisation %.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.0f%% +- %.2f points" \
+  puts [format "Utilisation %.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.0f%% +- %.3f points" \
     [expr { 100 * $utilisation }] $cell_area $macro_area $core_area [expr { 100 * $utilisation_target }] \
     [expr { 100 * $tolerance }]]
   if { abs($utilisation - $utilisation_target) > $tolerance } {
-    fail [format "Utilisation %.2f%% is outside %.0f%% +- %.2f points." \
+    fail [format "Utilisation %.2f%% is outside %.0f%% +- %.3f points." \
       [expr { 100 * $utilisation }] [expr { 100 * $utilisation_target }] [expr { 100 * $tolerance }]]
   }
 }
