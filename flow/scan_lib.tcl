@@ -52,11 +52,19 @@ proc scan_input_net { port } {
 # through its buffers lies the net that feeds it: the RTL's tie before the
 # first stitch, a flop's output after it. The load on that net that leads
 # to the port moves to the chain's new last net.
+# The chain's last QN net reaches the port through buffers. The walk back
+# stops at a net that feeds anything else, and the new end is joined there:
+# the restitch once moved a wire buffer that also fed the functional
+# inverter of ring_out_data[0], so the port and that output took another
+# flop's value.
 proc drive_scan_output { port net } {
   set block [ord::get_db_block]
   set load [$block findBTerm $port]
   set feed [$load getNet]
   for { set depth 0 } { $depth < 8 } { incr depth } {
+    if { [net_sinks $feed] > 1 } {
+      break
+    }
     set driver "NULL"
     foreach iterm [$feed getITerms] {
       if { [$iterm isOutputSignal] } {
@@ -79,6 +87,16 @@ proc drive_scan_output { port net } {
   $load disconnect
   $load connect $net
   remove_dangling_tie $feed
+}
+
+proc net_sinks { net } {
+  set sinks [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      incr sinks
+    }
+  }
+  return $sinks
 }
 
 proc remove_dangling_tie { net } {
