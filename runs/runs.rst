@@ -114,6 +114,14 @@ third round, new port hold  ``morph_tophat``  routed, slack only  -7.9      -9.0
 clean, repair, all nets     ``morph_stage``   ECO global route    +13.9     0          -27.2      --             300     --
 port hold strip (trial)     ``morph_stage``   ECO global route    +24.9     0          -27.2      --             --      --
 port hold strip, routed     ``morph_stage``   routed, partial     -11.8     -97.2      -4.5       --             2       --
+tree in channels (GR)       ``morph_tophat``  global route (GR)   -56.5     --         -80.2      0              --      --
+registers in strip (GR)     ``morph_tophat``  global route (GR)   -17.3     --         -7.8       0              --      --
+core 110.97 um (trial)      ``morph_tophat``  global route        --        --         --         4,512 (stop)   --      --
+core 110.70 um, strip       ``morph_tophat``  global route        --        --         --         5,174 (stop)   --      --
+first build (033754d)       ``morph_tophat``  routed, sign-off    +3.0      0          +0.4       0              0       --
+built again (58c6e74)       ``morph_tophat``  routed, sign-off    +2.5      0          +1.8       0              0       1,860.7
+core 159.57 um              ``morph_stage``   global route        -112.0    --         -47.1      0              --      --
+core 159.57 um              ``morph_stage``   detailed route      --        --         --         --             0       --
 ==========================  ================  ==================  ========  =========  =========  =============  ======  ===========
 
 The row "port leaves, both corners" is the flow's timer on the routed top-hat partition's SPEF,
@@ -122,7 +130,11 @@ repair (GR)" is the ECO's own report on global-route parasitics after its edits;
 drc (trial)" is sign-off's deck on 570 windows of a top built on the stage's Vt-ECO database;
 "clean, repair, all nets" was stopped in detailed routing at its eighth pass (300 violations);
 "port hold strip, routed" is ``signoff run --only slack,clocks,electrical,routing`` on the
-finished stage, whose DRC column is sign-off's routing count.
+finished stage, whose DRC column is sign-off's routing count. The rows "tree in channels (GR)"
+and "registers in strip (GR)" give the stream inputs' worst setup at SS and the design's worst
+hold at FF on global-route parasitics before the physical ECO; the two shorter top-hat cores were
+stopped in global routing with the congestion markers named; "first build (033754d)" failed
+sign-off's ``equiv``, ``rtl`` and ``gatesim`` (see its run record).
 Area is the flow's design area (cells and macros) after repair; for the first syntheses it is the
 standard-cell area alone. Hold is not judged before the clock tree. The
 stock tree trial was stopped in global routing, so its last slack is from the repair after the
@@ -188,9 +200,15 @@ Records:
   receiver's port-fed registers read one corner a session, the port hold strip (trials to global
   route, then the stage's repair phase routed whole, finished and judged by sign-off's timing,
   clock and routing checks)
+* ``2026-12-29-flush-order-and-outlines.rst``: the stream slave's FLUSH and commit order mended
+  with three bench runs that failed before, the utilisation check held to half a row, the
+  stage's taller outline (routed with no violation), the top-hat partition's shorter cores
+  (global route not cleared), its tree kept in the strip, the scan restitch fault that changed
+  its final netlist, and its build again to ``SIGNOFF PASS``
 
 Pictures of the placed levels: ``morph_stage_placed.png``, ``morph_tophat_placed.png``,
-``morph_top_placed.png``; of the routed levels: ``morph_tophat_routed.png``,
+``morph_top_placed.png``; of the routed levels: ``morph_tophat_routed.png`` (this session's
+build),
 ``morph_stage_routed.png``, ``morph_top_routed.png``.
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote.
