@@ -41,8 +41,8 @@ it, which is inside the order-free window.
 
 After the change (``--only bench``): 15 of 15 items pass. At the top-hat level ``--only
 lock,design,bench,coverage,mutants`` passes, with three mutant survivors noted by the command
-(``rtl/morph_original_fifo.v`` lines 253 and 145, ``rtl/morph_tophat.v`` line 216). CI on commit
-28ffbdc: 19 passed, 0 failed.
+(``rtl/morph_original_fifo.v`` lines 253 and 145, ``rtl/morph_tophat.v`` line 216). CI on commits
+28ffbdc and 8e976d1 (``.ci/run`` on a clean clone): 19 passed, 0 failed (1,213 s on the second).
 
 Utilisation check and outlines
 ------------------------------
