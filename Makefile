@@ -114,8 +114,10 @@ vt-recover-$(1): $(call results,$(1))/5_route.odb
 	rm -f $(call results,$(1))/5_7_vt.spef
 
 # Supply via heights (flow/pdn_via_height.tcl) on a routed database whose
-# grid was built before the floorplan's POST_PDN_TCL hook had them. It
-# reads and writes 5_route.odb; no wire or cell moves.
+# grid was built before the floorplan's POST_PDN_TCL hook had them (builds
+# before commit 301f7b6). It is not part of make signoff, since the hook
+# now gives every grid its vias. It reads and writes 5_route.odb; no wire or
+# cell moves.
 supply-vias-$(1): $(call results,$(1))/5_route.odb
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/pdn_via_height.tcl RUN_LOG_NAME_STEM=5_8_supply_vias \
 		PDN_VIA_DB=$$(abspath $(call results,$(1))/5_route.odb)
@@ -164,11 +166,12 @@ abstracts: $(addprefix abstract-,$(PARTITIONS))
 # Full build of every level from a clean checkout, then the sign-off
 # command on each level, the project's own checks and the gate-level
 # scan and reset simulations.
-# The stage takes its placement ECO (ECO_MOVES in its configuration) and
-# then its physical ECO, in a root phase (port-register leaves, SRAM clock
-# delays, clock splits) and a repair phase.
+# The stage takes its physical ECO in a root phase (port-register leaves,
+# SRAM clock delays, clock splits) and a repair phase. The placement ECO
+# (make eco-move-LEVEL) is not part of it: the stage's ECO_MOVES served its
+# build at commit 8089f7c, and ECO_MOVE_PARTITIONS = morph_stage runs it.
 ECO_ROUTE_PARTITIONS ?= morph_tophat morph_stage
-ECO_MOVE_PARTITIONS ?= morph_stage
+ECO_MOVE_PARTITIONS ?=
 # The top's physical ECO runs twice: the first pass's hold repair reads the
 # nets of its own clock splits without parasitics (at the ring exit
 # registers it left -21.3 ps of hold at FF in sign-off), and the second
@@ -182,7 +185,7 @@ TRIM_PARTITIONS ?= morph_tophat
 ECO_ROUTE_AGAIN_PARTITIONS ?= morph_tophat
 signoff:
 	$(MAKE) $(addprefix eco-,$(PARTITIONS))
-	$(MAKE) $(addprefix eco-move-,$(ECO_MOVE_PARTITIONS))
+	$(if $(strip $(ECO_MOVE_PARTITIONS)),$(MAKE) $(addprefix eco-move-,$(ECO_MOVE_PARTITIONS)))
 	$(MAKE) $(addprefix eco-route-,$(ECO_ROUTE_PARTITIONS))
 	$(MAKE) $(addprefix trim-,$(TRIM_PARTITIONS))
 	$(MAKE) $(addprefix eco-route-,$(ECO_ROUTE_AGAIN_PARTITIONS))

@@ -91,7 +91,7 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/drt_mend.tcl
 # them it rerouted 2,009 nets in under five minutes.
 export ECO_LAYER_ADJUSTMENT = 0.20
 export ECO_GRT_ALLOW_CONGESTION = 1
-# Root phase (make eco-route-morph_stage, after the placement ECO below).
+# Root phase (make eco-route-morph_stage, after the Vt ECO).
 # The 76 port registers hang on the plain register tree, 49 to 67 ps after
 # the mean clock arrival at SS, where sign-off allows 44.4: new leaves from
 # the tree nets nearest the mean (flow/port_clock.tcl).
@@ -147,12 +147,15 @@ export PORT_HOLD_ROUNDS = 16
 # violations, mostly shorts on M2 to M4, from the fifth pass to the
 # fifteenth (runs/2026-12-28-clean-checkout-build.rst).
 export ECO_REROUTE_ALL ?= 1
-# The routed stage's detailed route left 26 violations at chord 1's extrema
-# bank 0 (FLOW_VARIANT s15): read_data[80], from the SRAM's pin on its east
-# edge to a hold cell under its south edge, was routed on M4 through the
-# macro along rd_out[32]'s track, and net7470 into the macro's wd_in[58].
-# The hold cell moves beside the pin, and those nets are routed again
-# (make eco-move-morph_stage).
+# Placement ECO (make eco-move-morph_stage), outside make signoff: it ran on
+# the routed build s15 of the 158.22 um outline, at commit 8089f7c, whose
+# detailed route left 26 violations at chord 1's extrema bank 0:
+# read_data[80], from the SRAM's pin on its east edge to a hold cell under
+# its south edge, was routed on M4 through the macro along rd_out[32]'s
+# track, and net7470 into the macro's wd_in[58]. The hold cell moved beside
+# the pin, and those nets were routed again. Builds on the 159.57 um outline
+# have no hold14266 and route with no violation, so the step is kept only
+# for that build and is skipped with a warning elsewhere (FLW-977, FLW-979).
 export ECO_MOVES = hold14266 200.5 90.0
 export ECO_REROUTE_NETS = u_column_pass.g_chord\[1\].u_chord.u_extrema.g_bank\[0\].u_sram.read_data\[80\] \
   u_column_pass.g_chord\[1\].u_chord.u_extrema.g_bank\[0\].u_sram.read_data\[32\] net7470
