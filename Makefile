@@ -36,7 +36,7 @@ place:     $(addprefix place-,$(LEVELS))
 STAGES := synth floorplan place cts route finish
 
 define level_rules
-.PHONY: $(addsuffix -$(1),$(STAGES)) repair-$(1) supply-vias-$(1) eco-$(1) eco-route-$(1) eco-move-$(1) trim-$(1) vt-recover-$(1) clean-$(1) abstract-$(1) check-floorplan-$(1) layout-$(1)
+.PHONY: $(addsuffix -$(1),$(STAGES)) repair-$(1) supply-vias-$(1) eco-$(1) eco-repair-$(1) eco-route-$(1) eco-move-$(1) trim-$(1) vt-recover-$(1) clean-$(1) abstract-$(1) check-floorplan-$(1) layout-$(1)
 $(foreach stage,$(STAGES),$(stage)-$(1): $(if $(filter morph_top,$(1)),abstracts)
 	$$(call orfs,$(1)) $(stage)
 )
@@ -71,6 +71,20 @@ eco-route-$(1): $(call results,$(1))/5_route.odb
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route ECO_PHASE=repair
 $(call results,$(1))/5_route.odb:
 	$(MAKE) eco-$(1)
+
+# Repair round on the routed database after the physical ECO
+# (flow/eco_route.tcl, ECO_PHASE = repair): setup sizing and hold repair on
+# parasitics extracted from its routed wires, with no port hold strip and
+# only the changed nets routed again. The physical ECO repairs on the
+# parasitics of the routes that it then removes; on the stage, whose
+# physical ECO routes every net again, the extracted result missed hold at
+# FF by 14.2 ps on 27 row-pass registers and setup at SS by 17.0 ps in
+# sign-off. It reads and writes 5_route.odb.
+eco-repair-$(1): $(call results,$(1))/5_route.odb
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_9_eco_repair_extract \
+		ECO_SOURCE=5_route ECO_SPEF=5_5_eco_route.spef
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_9_eco_repair ECO_PHASE=repair \
+		ECO_PORT_HOLD_STRIP= ECO_REROUTE_ALL=0
 
 # Placement ECO on the routed database (flow/eco_route.tcl, ECO_PHASE =
 # move): the level's ECO_MOVES put at their new places and legalised, their
@@ -183,6 +197,8 @@ TRIM_PARTITIONS ?= morph_tophat
 # clean-checkout build missed setup by 11.7 ps at SS and hold by 32.7 ps at
 # FF on its stream inputs.
 ECO_ROUTE_AGAIN_PARTITIONS ?= morph_tophat
+# The stage then takes a repair round on its routed wires (eco-repair)
+ECO_REPAIR_PARTITIONS ?= morph_stage
 signoff:
 	$(MAKE) $(addprefix eco-,$(PARTITIONS))
 	$(if $(strip $(ECO_MOVE_PARTITIONS)),$(MAKE) $(addprefix eco-move-,$(ECO_MOVE_PARTITIONS)))
@@ -190,6 +206,7 @@ signoff:
 	$(MAKE) $(addprefix trim-,$(TRIM_PARTITIONS))
 	$(MAKE) $(addprefix eco-route-,$(ECO_ROUTE_AGAIN_PARTITIONS))
 	$(MAKE) $(addprefix trim-,$(filter $(ECO_ROUTE_AGAIN_PARTITIONS),$(TRIM_PARTITIONS)))
+	$(MAKE) $(addprefix eco-repair-,$(ECO_REPAIR_PARTITIONS))
 	$(MAKE) $(addprefix finish-,$(PARTITIONS))
 	$(MAKE) abstracts
 	$(MAKE) eco-morph_top
