@@ -79,7 +79,8 @@ $(call results,$(1))/5_route.odb:
 # parasitics of the routes that it then removes; on the stage, whose
 # physical ECO routes every net again, the extracted result missed hold at
 # FF by 14.2 ps on 27 row-pass registers and setup at SS by 17.0 ps in
-# sign-off. It reads and writes 5_route.odb.
+# sign-off. It reads and writes 5_route.odb. make signoff does not run it
+# (ECO_REPAIR_PARTITIONS below).
 eco-repair-$(1): $(call results,$(1))/5_route.odb
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_9_eco_repair_extract \
 		ECO_SOURCE=5_route ECO_SPEF=5_5_eco_route.spef
@@ -197,8 +198,11 @@ TRIM_PARTITIONS ?= morph_tophat
 # clean-checkout build missed setup by 11.7 ps at SS and hold by 32.7 ps at
 # FF on its stream inputs.
 ECO_ROUTE_AGAIN_PARTITIONS ?= morph_tophat
-# The stage then takes a repair round on its routed wires (eco-repair)
-ECO_REPAIR_PARTITIONS ?= morph_stage
+# A repair round on the routed wires (eco-repair) is not part of it: on the
+# stage its 174 new or resized cells, routed incrementally, left 387
+# violations after the router's passes, and its mend then took 12,925 nets
+# (runs/2026-12-30-stage-and-top-on-new-views.rst).
+ECO_REPAIR_PARTITIONS ?=
 signoff:
 	$(MAKE) $(addprefix eco-,$(PARTITIONS))
 	$(if $(strip $(ECO_MOVE_PARTITIONS)),$(MAKE) $(addprefix eco-move-,$(ECO_MOVE_PARTITIONS)))
@@ -206,7 +210,7 @@ signoff:
 	$(MAKE) $(addprefix trim-,$(TRIM_PARTITIONS))
 	$(MAKE) $(addprefix eco-route-,$(ECO_ROUTE_AGAIN_PARTITIONS))
 	$(MAKE) $(addprefix trim-,$(filter $(ECO_ROUTE_AGAIN_PARTITIONS),$(TRIM_PARTITIONS)))
-	$(MAKE) $(addprefix eco-repair-,$(ECO_REPAIR_PARTITIONS))
+	$(if $(strip $(ECO_REPAIR_PARTITIONS)),$(MAKE) $(addprefix eco-repair-,$(ECO_REPAIR_PARTITIONS)))
 	$(MAKE) $(addprefix finish-,$(PARTITIONS))
 	$(MAKE) abstracts
 	$(MAKE) eco-morph_top

@@ -122,6 +122,14 @@ first build (033754d)       ``morph_tophat``  routed, sign-off    +3.0      0   
 built again (58c6e74)       ``morph_tophat``  routed, sign-off    +2.5      0          +1.8       0              0       1,860.7
 core 159.57 um              ``morph_stage``   global route        -112.0    --         -47.1      0              --      --
 core 159.57 um              ``morph_stage``   detailed route      --        --         --         --             0       --
+4 threads, make's order     ``morph_tophat``  routed, sign-off    +3.0      0          +0.8       0              0       1,860.0
+159.57 um, 10 threads       ``morph_stage``   detailed route      --        --         --         --             1       --
+ECO root, all nets          ``morph_stage``   ECO detailed        --        --         --         --             0       --
+ECO repair, all nets        ``morph_stage``   ECO detailed        --        --         --         --             2       --
+159.57 um, ECO chain        ``morph_stage``   routed, sign-off    -17.0     -153.4     -14.2      0              0       12,047.3
+repair on routed wires      ``morph_stage``   ECO detailed        --        --         --         --             387     --
+top on the new views        ``morph_top``     global route (GR)   -1.7      --         -11.9      --             --      --
+top on the new views        ``morph_top``     routed, sign-off    +0.8      0          +9.8       0              0       299.4
 ==========================  ================  ==================  ========  =========  =========  =============  ======  ===========
 
 The row "port leaves, both corners" is the flow's timer on the routed top-hat partition's SPEF,
@@ -130,7 +138,8 @@ repair (GR)" is the ECO's own report on global-route parasitics after its edits;
 drc (trial)" is sign-off's deck on 570 windows of a top built on the stage's Vt-ECO database;
 "clean, repair, all nets" was stopped in detailed routing at its eighth pass (300 violations);
 "port hold strip, routed" is ``signoff run --only slack,clocks,electrical,routing`` on the
-finished stage, whose DRC column is sign-off's routing count. The rows "tree in channels (GR)"
+finished stage, whose DRC column is sign-off's routing count, as in "159.57 um, ECO chain" (the
+router left 2 spacings there that sign-off's rules do not flag). The rows "tree in channels (GR)"
 and "registers in strip (GR)" give the stream inputs' worst setup at SS and the design's worst
 hold at FF on global-route parasitics before the physical ECO; the two shorter top-hat cores were
 stopped in global routing with the congestion markers named; "first build (033754d)" failed
@@ -205,10 +214,15 @@ Records:
   stage's taller outline (routed with no violation), the top-hat partition's shorter cores
   (global route not cleared), its tree kept in the strip, the scan restitch fault that changed
   its final netlist, and its build again to ``SIGNOFF PASS``
+* ``2026-12-30-stage-and-top-on-new-views.rst``: every level laid out again on the current RTL
+  by the level targets, the top-hat partition signed off on 4 threads, the stage's ECO chain on
+  its 159.57 um outline and its sign-off misses, a repair round on the routed stage (stopped in
+  its mend), the top built early in a folder of its own and signed off on the new views apart
+  from port skew, the own checks over both levels
 
 Pictures of the placed levels: ``morph_stage_placed.png``, ``morph_tophat_placed.png``,
-``morph_top_placed.png``; of the routed levels: ``morph_tophat_routed.png`` (this session's
-build),
+``morph_top_placed.png``; of the routed levels, from the builds of
+``2026-12-30-stage-and-top-on-new-views.rst``: ``morph_tophat_routed.png``,
 ``morph_stage_routed.png``, ``morph_top_routed.png``.
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote.
