@@ -181,16 +181,19 @@ The earlier builds read flat setup -170.0 ps at SS, flat hold -18.4 ps at SS and
 insertion 741.4 ps and skew 300.5 ps. The flat hold misses lie at the stream outputs, where the
 top-hat partition's own output hold is +0.8 ps against its budget.
 
-The gate-level scan and reset simulations (``make scan-shift reset-xprop SIM_THREADS=2``):
-
-::
+The gate-level scan and reset simulations (``make scan-shift reset-xprop SIM_THREADS=2``), each
+level and each spoilt copy::
 
     PASS scan shift morph_stage: 2 of 2 chains flushed
     PASS scan shift morph_tophat: 2 of 2 chains flushed
     PASS scan shift morph_top: 12 of 12 chains flushed
     PASS scan shift morph_stage with fault cut: chain 0 fails and the other 1 flush
-
-The reset runs had not ended when this record was written.
+    PASS scan shift morph_stage with fault invert: chain 0 fails and the other 1 flush
+    PASS reset xprop morph_stage
+    PASS reset xprop morph_tophat
+    PASS reset xprop morph_top
+    PASS reset xprop morph_stage with fault unreset: dn_valid reported unknown
+    PASS reset xprop morph_tophat with fault unreset: m_axis_tvalid reported unknown
 
 Not run
 -------
@@ -201,4 +204,5 @@ Not run
   partition's figures of this build, and the stage's and the top's rows there come from earlier
   builds.
 - A full ``signoff run`` of the stage with the pending rows as committed: the run above was made
-  with the earlier rows, and ``--only slack,clocks,routing`` was run again with the new ones.
+  with the earlier rows. ``--only slack,clocks,routing`` with the new rows reads ``clocks`` and
+  ``routing`` passed and ``slack`` open, every miss under a row.
