@@ -195,6 +195,9 @@ level and each spoilt copy::
     PASS reset xprop morph_stage with fault unreset: dn_valid reported unknown
     PASS reset xprop morph_tophat with fault unreset: m_axis_tvalid reported unknown
 
+CI on commit 595836b (``.ci/run`` on a clean clone, ``CI_JOBS=3``, ``NUM_CORES=3``): 19 passed, 0
+failed, ``make ci`` 1,156 s.
+
 Not run
 -------
 
