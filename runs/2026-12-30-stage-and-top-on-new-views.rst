@@ -157,8 +157,16 @@ to ``u_return_station0.dn_data[18]``'s scan input), output hold +20.7 ps at FF; 
 28.2 ps at TT; IR drop 1.73% on VDD and 1.86% on VSS (limit 2%). ``clocks`` fails on its pending
 row only: port-register skew 124.7 ps at SS (``u_return_station0.dn_last`` at 688.8 ps against a
 mean of 564.1 ps), 91.3 ps at TT and 71.2 ps at FF, where the earlier build read 98.1 ps at SS.
-When this record was written the run was still in its ``drc`` check, so the top has no
-``SIGNOFF`` line here and ``levels`` has not reported; ``levels`` follows the stage's open run.
+The run ended after 4,643 s in ``drc`` (570 windows)::
+
+    PASS  drc          3 of 3 items passed, 4643 s
+    FAIL  record       15 of 17 items passed, 0 s
+    SIGNOFF FAIL morph_top (not signed off): 27 passed; failed: record; open: clocks, levels; not applicable: frozen, antenna, rebuilt, faults
+
+``levels`` is open under its row, since the stage's own run fails. ``record`` compares the run
+with the top's rows in ``runs/signoff.csv``, which come from the earlier top build: cell area
+299.37 um2 against 338.24 recorded, wire length 75,117 um against 77,495. A full run with
+``--record`` on this build would write them again; it has not been made.
 
 ``make own-checks OWN_CHECKS_THREADS=2`` on the final databases (13 passed, 10 failed); its failing lines::
 

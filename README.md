@@ -48,7 +48,7 @@ the project's own checks (`make own-checks`, flat over both levels' netlists and
 | SLVT cells | at most 28% a level | stage 12.24%, top-hat 11.99%, top 25.25% | `runs/2026-12-30-stage-and-top-on-new-views.rst` |
 | utilisation | 53% in both partitions, within half a row of core | stage 53.04% placed, 55.49% routed (159.57 um core); top-hat 48.7% placed, 49.68% routed (a 53% core overflowed global routing) | `runs/2026-12-30-stage-and-top-on-new-views.rst`, `runs/2026-12-29-flush-order-and-outlines.rst` |
 | top channels | at most 10 um | 9.984 um between partitions; 48.8 um free above the top-hat partition (miss) | `doc/spec.rst` |
-| routing layers | partitions M1-M5, top to M7, M8/M9 power | `routing` and `lvs` pass at every level; `drc` passes at both partitions | `runs/2026-12-30-stage-and-top-on-new-views.rst` |
+| routing layers | partitions M1-M5, top to M7, M8/M9 power | `routing`, `lvs` and `drc` pass at every level | `runs/2026-12-30-stage-and-top-on-new-views.rst` |
 | static IR drop | 3% per rail (1% partitions, 2% top) | top-hat 0.71% VDD, 0.70% VSS; stage 1.13% VDD, 1.05% VSS (misses, at an SRAM clock delay cell); top 1.73% VDD, 1.86% VSS | `runs/2026-12-30-stage-and-top-on-new-views.rst` |
 | size | about 124,000 cells, 72 SRAMs | 260,600 cells at first synthesis, 60 SRAMs (`CHORDS = 3`) | `runs/2026-12-25-first-synthesis.rst` |
 
@@ -76,8 +76,8 @@ Closed:
 - the top-hat partition on the current RTL: `SIGNOFF PASS morph_tophat` (27 checks), with its
   tree in the logic strip, no router violation, hold buffers 1.89% and SLVT 11.99% of its cells
   (own checks on its final database)
-- the top on the current views: `slack`, `routing`, `lvs` and `ir` pass (see Open for its
-  `clocks` and `levels`)
+- the top on the current views: `slack`, `routing`, `lvs`, `drc` and `ir` pass (see Open for its
+  `clocks`, `levels` and `record`)
 - the floorplan check holds each partition to 53% within half a row of core height, and the
   stage's outline meets it on its placed netlist (53.04%, in CI)
 - the project's own sign-off scripts (`checks/`, `checks/sim/`), each seen failing on a spoilt
@@ -92,7 +92,10 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   left 387 routing violations in its incremental route and is not part of `make signoff`.
   The top's `levels` follows the stage's open run
 - the top's `clocks`: port-register skew 124.7 ps at SS against 44.4 ps (its only `clk`
-  registers on port paths are its scan chain's ends, on the cluster's two branches)
+  registers on port paths are its scan chain's ends, on the cluster's two branches); its sign-off
+  reads `SIGNOFF FAIL morph_top` (27 passed, `drc` among them) on `record` as well, because the
+  top's rows in `runs/signoff.csv` come from its earlier build and no run with `--record` has
+  been made on this one
 - over both levels (own checks, no rows of their own in `signoff/pending`): flat setup -177.9 ps
   at SS at the top-hat partition's output registers, flat hold down to -65.2 ps at FF at the
   `m_axis_tdata` outputs, insertion 739.8 ps at SS against 595, skew 329.8 ps against 100
