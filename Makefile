@@ -35,6 +35,15 @@ place:     $(addprefix place-,$(LEVELS))
 # the newest one that is still up to date.
 STAGES := synth floorplan place cts route finish
 
+# Defaults of the hold trim and the hold Vt repair (rules below), set before
+# the rules are expanded so that every level takes them
+TRIM_ROUNDS ?= 4
+TRIM_SETUP_MARGIN ?= 2
+TRIM_MAX_ENDPOINTS ?= 200
+HOLD_VT_ROUNDS ?= 4
+HOLD_VT_TARGET ?= 2
+HOLD_VT_SETUP_MARGIN ?= 2
+
 define level_rules
 .PHONY: $(addsuffix -$(1),$(STAGES)) repair-$(1) supply-vias-$(1) eco-$(1) eco-repair-$(1) eco-route-$(1) eco-move-$(1) trim-$(1) vt-recover-$(1) clean-$(1) abstract-$(1) check-floorplan-$(1) layout-$(1)
 $(foreach stage,$(STAGES),$(stage)-$(1): $(if $(filter morph_top,$(1)),abstracts)
@@ -87,6 +96,35 @@ eco-repair-$(1): $(call results,$(1))/5_route.odb
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_9_eco_repair ECO_PHASE=repair \
 		ECO_PORT_HOLD_STRIP= ECO_REROUTE_ALL=0
 
+# Setup repair by sizing on the routed database (flow/eco_route.tcl,
+# ECO_PHASE = size): repair_timing on parasitics extracted from its own
+# wires, by sizing and Vt alone, with no cell added or removed, and only
+# the resized cells' nets routed again. It reads and writes 5_route.odb.
+eco-size-$(1): $(call results,$(1))/5_route.odb
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_10_eco_size_extract \
+		ECO_SOURCE=5_route ECO_SPEF=5_5_eco_route.spef
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_10_eco_size ECO_PHASE=size
+
+# Hold repair by Vt swaps on the routed database (flow/hold_vt.tcl): data
+# cells to a slower Vt and a register's or SRAM's own clock branch to a
+# faster one, found at FF and kept where setup at SS allows, one corner a
+# session, up to HOLD_VT_ROUNDS rounds. It reads and writes 5_route.odb;
+# no wire changes.
+hold-vt-$(1): $(call results,$(1))/5_route.odb
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_11_hold_vt_extract \
+		ECO_SOURCE=5_route ECO_SPEF=5_11_hold_vt.spef
+	rm -f $(call results,$(1))/5_11_hold_vt_swaps.txt
+	set -e; for round in $$$$(seq $(HOLD_VT_ROUNDS)); do \
+		$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/hold_vt.tcl RUN_LOG_NAME_STEM=5_11_hold_vt_find_$$$$round \
+			HOLD_VT_PHASE=find CORNERS=fast HOLD_VT_TARGET=$(HOLD_VT_TARGET); \
+		$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/hold_vt.tcl RUN_LOG_NAME_STEM=5_11_hold_vt_keep_$$$$round \
+			HOLD_VT_PHASE=keep CORNERS=slow HOLD_VT_TARGET=$(HOLD_VT_TARGET) HOLD_VT_SETUP_MARGIN=$(HOLD_VT_SETUP_MARGIN); \
+		[ "$$$$(cat $(call results,$(1))/5_11_hold_vt_round.txt)" != 0 ] || break; \
+	done
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/hold_vt.tcl RUN_LOG_NAME_STEM=5_11_hold_vt_apply \
+		HOLD_VT_PHASE=apply HOLD_VT_TARGET=$(HOLD_VT_TARGET)
+	rm -f $(call results,$(1))/5_11_hold_vt.spef
+
 # Placement ECO on the routed database (flow/eco_route.tcl, ECO_PHASE =
 # move): the level's ECO_MOVES put at their new places and legalised, their
 # nets and ECO_REROUTE_NETS routed again. It reads and writes 5_route.odb.
@@ -99,9 +137,6 @@ eco-move-$(1): $(call results,$(1))/5_route.odb
 # delay cells on setup-failing paths, judged one corner a session as
 # sign-off times them. Up to TRIM_ROUNDS rounds, until one keeps no swap.
 # It reads and writes 5_route.odb; no wire changes.
-TRIM_ROUNDS ?= 4
-TRIM_SETUP_MARGIN ?= 2
-TRIM_MAX_ENDPOINTS ?= 200
 trim-$(1): $(call results,$(1))/5_route.odb
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_trim_extract \
 		ECO_SOURCE=5_route ECO_SPEF=5_6_trim.spef

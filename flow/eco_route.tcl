@@ -138,6 +138,21 @@ if { $phase eq "move" } {
     incr moves_applied
     utl::info FLW 975 "ECO move: $name to ($x, $y) um."
   }
+} elseif { $phase eq "size" } {
+  # ECO_PHASE = size: setup repair by sizing and Vt alone, timed on the
+  # extracted wires of this database, with no cell added or removed and no
+  # pin swapped, so that only the resized cells' nets are routed again
+  set_dont_use $::env(DONT_USE_CELLS)
+  set size_margin [expr { [info exists ::env(ECO_SIZE_SETUP_MARGIN)] ? $::env(ECO_SIZE_SETUP_MARGIN) : 0 }]
+  repair_timing -setup -setup_margin $size_margin -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -skip_pin_swap -verbose
+  # ECO_SIZE_HOLD_MARGIN, when set, adds hold repair with delay cells for
+  # the endpoints under that margin (in ps) that Vt swaps alone do not
+  # mend (flow/hold_vt.tcl)
+  if { [info exists ::env(ECO_SIZE_HOLD_MARGIN)] && $::env(ECO_SIZE_HOLD_MARGIN) ne "" } {
+    unset_dont_use [get_lib_cells */HB*]
+    repair_timing -hold -hold_margin $::env(ECO_SIZE_HOLD_MARGIN) -verbose
+  }
 } elseif { $phase eq "root" } {
 if { $::env(ECO_ROOT_DELAY_PS) > 0 } {
   set start [mean_clock_arrival clk slow]
@@ -319,7 +334,7 @@ if { $phase eq "move" && $moves_applied == 0 } {
 # had removed from its sixth pass to its fifteenth
 # (runs/2026-12-28-clean-checkout-build.rst).
 set reroute_all_var [expr { $phase eq "root" ? "ECO_ROOT_REROUTE_ALL" : "ECO_REROUTE_ALL" }]
-if { $phase ne "move" && [info exists ::env($reroute_all_var)] && $::env($reroute_all_var) == 1 } {
+if { $phase ni {move size} && [info exists ::env($reroute_all_var)] && $::env($reroute_all_var) == 1 } {
   foreach net [$block getNets] {
     if { ![$net isSpecial] } { dict set reroute [$net getName] 1 }
   }
