@@ -138,7 +138,18 @@ foreach sram [get_cells -filter "ref_name =~ fake*"] {
     connect_pin [get_nets -of_objects $output] $pin
   }
   lassign [[sta::sta_to_db_inst [get_cells -of_objects $output]] getLocation] driver_x driver_y
-  lappend srams [list $pins $x $y [expr {$driver_x / double($micron)}] [expr {$driver_y / double($micron)}]]
+  # SRAM_CLOCK_INSET (um) puts the buffer at the pin that far from the
+  # macro's edge, away from its middle: the rows that end at an SRAM's edge
+  # have no supply via on their last few microns, and the stage's routed
+  # build of 30 December had its worst IR drop (1.13% on VDD) at such a
+  # buffer there
+  set near_x $x
+  if {[info exists ::env(SRAM_CLOCK_INSET)] && $::env(SRAM_CLOCK_INSET) > 0} {
+    set box [[sta::sta_to_db_inst $sram] getBBox]
+    set middle [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+    set near_x [expr {$x < $middle ? $x - $::env(SRAM_CLOCK_INSET) : $x + $::env(SRAM_CLOCK_INSET)}]
+  }
+  lappend srams [list $pins $near_x $y [expr {$driver_x / double($micron)}] [expr {$driver_y / double($micron)}]]
   puts [format "SRAM clock %s from %s, driver at %.1f ps (FF), target %.1f, %.0f um away" \
     [get_full_name $sram] [get_full_name $output] $arrival $sram_target $distance]
 }

@@ -260,11 +260,17 @@ if { [llength $::port_hold_left] > 0 } {
 }
 
 # LEGALISATION OF WHAT CHANGED
+# A master swapped for its twin of another Vt has the same outline and pins,
+# so it is neither legalised nor routed again
+proc vt_twin { master_name } {
+  return [regsub {_ASAP7_75t_(R|L|SL)$} $master_name {}]
+}
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+  if { [dict exists $before $name]
+       && [vt_twin [lindex [dict get $before $name] 0]] eq [vt_twin [[$inst getMaster] getName]]
        && ![dict exists $moved $name] } {
     if { [$inst getPlacementStatus] eq "PLACED" } {
       $inst setPlacementStatus LOCKED
@@ -293,7 +299,7 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [dict get $before $name] master location nets
-  if { $master ne [[$inst getMaster] getName] || $location ne [$inst getLocation] } {
+  if { [vt_twin $master] ne [vt_twin [[$inst getMaster] getName]] || $location ne [$inst getLocation] } {
     foreach net [concat $nets [instance_nets $inst]] { dict set reroute $net 1 }
   } elseif { $nets ne [instance_nets $inst] } {
     # Same cell at the same place: only the nets that it left or joined,

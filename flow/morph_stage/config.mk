@@ -50,6 +50,13 @@ export CTS_GATE_ROOTS = 1
 # Each SRAM's clock target from the registers that drive it, rather than
 # from the mean of all registers (-347.4 ps at global route with both)
 export SRAM_CLOCK_REFERENCE = fanin
+# The buffer at each SRAM's clock pin stands 12 um in from the macro's edge
+# (flow/cts_repair.tcl). The build of 30 December, placed without it, had
+# its worst IR drop at four such buffers (1.13% on VDD at sram_clock10425),
+# where the rows end at an SRAM's edge with no supply via on their last
+# 5 um; that build took the move by a placement ECO instead (ECO_MOVES
+# below). No build has yet been made with the inset.
+export SRAM_CLOCK_INSET = 12
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_prepare.tcl
@@ -147,15 +154,20 @@ export PORT_HOLD_ROUNDS = 16
 # violations, mostly shorts on M2 to M4, from the fifth pass to the
 # fifteenth (runs/2026-12-28-clean-checkout-build.rst).
 export ECO_REROUTE_ALL ?= 1
-# Placement ECO (make eco-move-morph_stage), outside make signoff: it ran on
-# the routed build s15 of the 158.22 um outline, at commit 8089f7c, whose
-# detailed route left 26 violations at chord 1's extrema bank 0:
-# read_data[80], from the SRAM's pin on its east edge to a hold cell under
-# its south edge, was routed on M4 through the macro along rd_out[32]'s
-# track, and net7470 into the macro's wd_in[58]. The hold cell moved beside
-# the pin, and those nets were routed again. Builds on the 159.57 um outline
-# have no hold14266 and route with no violation, so the step is kept only
-# for that build and is skipped with a warning elsewhere (FLW-977, FLW-979).
-export ECO_MOVES = hold14266 200.5 90.0
-export ECO_REROUTE_NETS = u_column_pass.g_chord\[1\].u_chord.u_extrema.g_bank\[0\].u_sram.read_data\[80\] \
-  u_column_pass.g_chord\[1\].u_chord.u_extrema.g_bank\[0\].u_sram.read_data\[32\] net7470
+# Placement ECO (make eco-move-morph_stage), outside make signoff: the
+# routed build of 30 December had its worst IR drop at the buffers beside
+# four SRAMs' clock pins, on the last 5 um of rows that end at the macro's
+# edge, with no supply via there (1.13% on VDD and 1.05% on VSS at
+# sram_clock10425). They move 10 to 13 um along their rows, towards the
+# nearest via. Builds placed with SRAM_CLOCK_INSET (above) should not need
+# it; a named cell that is missing or stands elsewhere is skipped with a
+# warning (FLW-977, FLW-979). An earlier move, of hold14266 on build s15
+# at commit 8089f7c, is in that commit's configuration.
+export ECO_MOVES = sram_clock10425 252.0 22.68 sram_clock10423 195.0 22.68 \
+  sram_clock10437 270.0 160.11 sram_clock10433 211.0 160.11
+export ECO_REROUTE_NETS =
+# Setup repair by sizing on the routed wires (make eco-size-morph_stage),
+# with delay cells for the hold misses that the Vt swaps of make
+# hold-vt-morph_stage leave (flow/eco_route.tcl, ECO_PHASE = size)
+export ECO_SIZE_SETUP_MARGIN ?= 3
+export ECO_SIZE_HOLD_MARGIN ?= 1
