@@ -45,7 +45,7 @@ HOLD_VT_TARGET ?= 2
 HOLD_VT_SETUP_MARGIN ?= 2
 
 define level_rules
-.PHONY: $(addsuffix -$(1),$(STAGES)) repair-$(1) supply-vias-$(1) eco-$(1) eco-repair-$(1) eco-route-$(1) eco-move-$(1) trim-$(1) vt-recover-$(1) clean-$(1) abstract-$(1) check-floorplan-$(1) layout-$(1)
+.PHONY: $(addsuffix -$(1),$(STAGES)) repair-$(1) supply-vias-$(1) eco-$(1) eco-repair-$(1) eco-route-$(1) eco-move-$(1) trim-$(1) hold-vt-$(1) eco-size-$(1) vt-recover-$(1) clean-$(1) abstract-$(1) check-floorplan-$(1) layout-$(1)
 $(foreach stage,$(STAGES),$(stage)-$(1): $(if $(filter morph_top,$(1)),abstracts)
 	$$(call orfs,$(1)) $(stage)
 )
@@ -218,8 +218,10 @@ abstracts: $(addprefix abstract-,$(PARTITIONS))
 # scan and reset simulations.
 # The stage takes its physical ECO in a root phase (port-register leaves,
 # SRAM clock delays, clock splits) and a repair phase. The placement ECO
-# (make eco-move-LEVEL) is not part of it: the stage's ECO_MOVES served its
-# build at commit 8089f7c, and ECO_MOVE_PARTITIONS = morph_stage runs it.
+# (make eco-move-LEVEL) is not part of it: the stage's ECO_MOVES name four
+# SRAM clock buffers of its routed build of 30 December (flow of commit
+# 98bb958), placed without SRAM_CLOCK_INSET; ECO_MOVE_PARTITIONS =
+# morph_stage runs it on such a build.
 ECO_ROUTE_PARTITIONS ?= morph_tophat morph_stage
 ECO_MOVE_PARTITIONS ?=
 # The top's physical ECO runs twice: the first pass's hold repair reads the
@@ -238,6 +240,12 @@ ECO_ROUTE_AGAIN_PARTITIONS ?= morph_tophat
 # violations after the router's passes, and its mend then took 12,925 nets
 # (runs/2026-12-30-stage-and-top-on-new-views.rst).
 ECO_REPAIR_PARTITIONS ?=
+# The stage's physical ECO repairs on the parasitics of wires that it then
+# routes again, so its routed result misses the repair. Hold Vt swaps, then
+# setup sizing on the extracted wires with only the resized cells' nets
+# routed again, then hold Vt swaps once more, repair on the routed wires.
+HOLD_VT_PARTITIONS ?= morph_stage
+ECO_SIZE_PARTITIONS ?= morph_stage
 signoff:
 	$(MAKE) $(addprefix eco-,$(PARTITIONS))
 	$(if $(strip $(ECO_MOVE_PARTITIONS)),$(MAKE) $(addprefix eco-move-,$(ECO_MOVE_PARTITIONS)))
@@ -246,6 +254,9 @@ signoff:
 	$(MAKE) $(addprefix eco-route-,$(ECO_ROUTE_AGAIN_PARTITIONS))
 	$(MAKE) $(addprefix trim-,$(filter $(ECO_ROUTE_AGAIN_PARTITIONS),$(TRIM_PARTITIONS)))
 	$(if $(strip $(ECO_REPAIR_PARTITIONS)),$(MAKE) $(addprefix eco-repair-,$(ECO_REPAIR_PARTITIONS)))
+	$(if $(strip $(HOLD_VT_PARTITIONS)),$(MAKE) $(addprefix hold-vt-,$(HOLD_VT_PARTITIONS)))
+	$(if $(strip $(ECO_SIZE_PARTITIONS)),$(MAKE) $(addprefix eco-size-,$(ECO_SIZE_PARTITIONS)))
+	$(if $(strip $(HOLD_VT_PARTITIONS)),$(MAKE) $(addprefix hold-vt-,$(HOLD_VT_PARTITIONS)))
 	$(MAKE) $(addprefix finish-,$(PARTITIONS))
 	$(MAKE) abstracts
 	$(MAKE) eco-morph_top
