@@ -219,6 +219,11 @@ Records:
   its 159.57 um outline and its sign-off misses, a repair round on the routed stage (stopped in
   its mend), the top built early in a folder of its own and signed off on the new views apart
   from port skew, the own checks over both levels
+* ``2026-12-30-stage-inset-and-routed-repair.rst``: both partitions built again from synthesis,
+  the stage with its SRAM clock buffers 12 um in from the macros' edges and with hold Vt swaps
+  and setup sizing on its routed wires after its physical ECO (flow's timer figures, no sign-off
+  run on it), the top-hat partition signed off again, the top routed on the stage's root-phase
+  views only
 
 Pictures of the placed levels: ``morph_stage_placed.png``, ``morph_tophat_placed.png``,
 ``morph_top_placed.png``; of the routed levels, from the builds of

@@ -54,8 +54,9 @@ export SRAM_CLOCK_REFERENCE = fanin
 # (flow/cts_repair.tcl). The build of 30 December, placed without it, had
 # its worst IR drop at four such buffers (1.13% on VDD at sram_clock10425),
 # where the rows end at an SRAM's edge with no supply via on their last
-# 5 um; that build took the move by a placement ECO instead (ECO_MOVES
-# below). No build has yet been made with the inset.
+# 5 um. With the inset, the build of
+# runs/2026-12-30-stage-inset-and-routed-repair.rst placed those four
+# within 1 to 4 um of where the placement ECO (ECO_MOVES below) moves them.
 export SRAM_CLOCK_INSET = 12
 
 # GLOBAL ROUTE

@@ -28,6 +28,15 @@ and the top on the partitions' new views (`runs/2026-12-30-stage-and-top-on-new-
   44.4 ps). Over both levels, flat timing misses setup by 177.9 ps at SS and hold by 65.2 ps at
   FF, insertion is 739.8 ps at SS (target 595 ps) and skew 329.8 ps (target 100 ps).
 
+Those builds are the last finished layout: the builds of 29 and 30 December, with the flow of
+commit 98bb958, the layout scripts of commit 58c6e74 and the RTL of commit 89914a6. Their figures
+stand. A later build of the stage, with the SRAM clock buffers 12 um in from the macros' edges and
+the new repair steps on its routed wires (`make hold-vt-LEVEL`, `make eco-size-LEVEL`), routed
+with no violation through its physical ECO, but had not reached its sign-off when its session
+ended, and the top has not been built on it (`runs/2026-12-30-stage-inset-and-routed-repair.rst`).
+The top-hat partition, built again in the same session on 4 threads, read `SIGNOFF PASS
+morph_tophat` again (setup +2.1 ps at SS, register hold +5.1 ps and output hold +2.1 ps at FF).
+
 ## Targets and results
 
 Every figure below comes from the builds of 29 and 30 December in `runs/2026-12-30-stage-and-top-on-new-views.rst`, made with
@@ -109,13 +118,23 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
 - mutant survivors: three at the top-hat level (`rtl/morph_original_fifo.v` lines 145 and 253,
   `rtl/morph_tophat.v` line 216), listed in `runs/2026-12-29-flush-order-and-outlines.rst`
 - no target writes the top's own LEF and Liberty
+- the stage's later build (`runs/2026-12-30-stage-inset-and-routed-repair.rst`): its SRAM clock
+  buffers stand 9 to 10 um further from the macros' edges than before, within 1 to 4 um of where
+  the placement ECO would move them (its IR drop not yet read), but on its extracted wires the flow's timer
+  read setup at -25.6 ps at SS before the sizing step and -13.6 ps after it, and hold at -9.5 ps
+  at FF on a scan input (`forward_data[10]`'s `SI`, from `scan_in`) after the hold Vt swaps; it
+  has had no sign-off run, so none of its figures replace those above. The sizing step's
+  incremental route had 1,740 violations after its first pass when the session ended; no build
+  has yet run the new steps of `make signoff` to their end
 - `make signoff` from a clean checkout has not yet run to its end in one go: these builds ran by
   its level targets, in the order of its recipe, and the top in a folder of its own so that it
   could start before the stage's physical ECO had ended (its run record says how)
 
 Outside `make signoff` and CI, kept for the builds that used them: the placement ECO
-(`make eco-move-morph_stage`, with the stage's `ECO_MOVES`) ran on the stage's build `s15` at
-commit 8089f7c, and the supply via step (`make supply-vias-LEVEL`) on routed databases from
+(`make eco-move-morph_stage`): the stage's `ECO_MOVES` name four SRAM clock buffers of its build
+of 30 December (flow of commit 98bb958); builds with `SRAM_CLOCK_INSET` place them there
+already. An earlier move list ran on the stage's build `s15` at commit 8089f7c, and the supply
+via step (`make supply-vias-LEVEL`) on routed databases from
 before commit 301f7b6.
 
 ## Running it
@@ -129,7 +148,8 @@ flow of `morph_stage` through global placement with its placed-database and floo
 and `signoff run --early` at every level, and ends with `N passed, N failed`.
 
 `make signoff` builds every level from a clean checkout to GDS (route, Vt ECO, the partitions'
-physical ECOs, two on the top-hat partition with a hold trim after each, finish, the partitions'
+physical ECOs, two on the top-hat partition with a hold trim after each, on the stage hold Vt
+swaps, setup sizing on its routed wires and hold Vt swaps again, finish, the partitions'
 views, then the top with its Vt ECO, its physical ECO twice, hold trim and SLVT recovery), runs
 `signoff run` on each level, the project's own checks (`make own-checks`) and the gate-level
 scan and reset simulations (`make scan-shift reset-xprop`). It takes several hours: in the
@@ -150,7 +170,8 @@ synthesis, since ORFS counts the views among synthesis's inputs.
 line that runs the sign-off command and the own checks is one of them.
 
 Other targets: `make synth-LEVEL`, `make place-LEVEL`, `make cts-LEVEL`, `make route-LEVEL`,
-`make supply-vias-LEVEL`, `make eco-LEVEL`, `make eco-route-LEVEL`, `make eco-repair-LEVEL`, `make eco-move-LEVEL`, `make trim-LEVEL`, `make vt-recover-LEVEL`, `make finish-LEVEL`, `make repair-LEVEL`, `make abstract-LEVEL`,
+`make supply-vias-LEVEL`, `make eco-LEVEL`, `make eco-route-LEVEL`, `make eco-repair-LEVEL`, `make eco-move-LEVEL`,
+`make hold-vt-LEVEL`, `make eco-size-LEVEL`, `make trim-LEVEL`, `make vt-recover-LEVEL`, `make finish-LEVEL`, `make repair-LEVEL`, `make abstract-LEVEL`,
 `make check-floorplan-LEVEL`, `make layout-LEVEL`. The model's cases are
 regenerated with `python3 model/make_cases.py`, its unit tests run with
 `python3 model/test_morph_model.py`, and `python3 model/bank_schedule.py` checks the bank
