@@ -133,6 +133,9 @@ What this build shows
   signed off with (27 endpoints then), but not the ``scan_in`` path into ``forward_data[10]``'s
   ``SI`` (-8.0 to -9.5 ps), which the sizing step's two delay cells did not mend either.
 
+CI on commit 88c6cc9 (``.ci/run`` on a clean clone, ``CI_JOBS=3``, ``NUM_CORES=3``, beside the
+stage's route): 19 passed, 0 failed, ``make ci`` 1,351 s.
+
 Not run
 -------
 
