@@ -24,7 +24,7 @@ Times are the ORFS logs' or the chain script's (UTC, 30 December).
 - the stage (10 threads): synthesis to global route 39 min (global route 18 min), detailed
   route 1 h 20 min with no mend round, Vt ECO 5 min (659 swaps), physical ECO root phase 76 min
   (69,202 nets routed again, no violation), repair phase 105 min (67,518 nets routed again, no
-  violation), hold Vt swaps 11 min, sizing from 21:31 (its route still running at 22:15);
+  violation), hold Vt swaps 11 min, sizing from 21:31 (its route's mend still running at 22:25);
 - the top-hat partition (4 threads): synthesis to detailed route 76 min, Vt ECO 2 min, physical
   ECO 66 and 70 min, trims 4 and 3 min, finish 3 min, views 1 min.
 
@@ -113,10 +113,14 @@ all), and 14 nets were routed again globally.
 Its detailed route stopped three times on a scan-enable pin without access point (DRT-1231:
 ``g_row[1].u_row_pass.backward_word[23]``'s ``SE``, then ``g_forward_entry[18].value[18]``'s
 ``SE``), each time with that net's wires removed for the next attempt (FLW-0968). The third
-attempt read 1,740 violations after the router's first pass, at 22:15 UTC, and was still in its
-passes when the session ended; the second ``make hold-vt-morph_stage``, finish, the views and
-the stage's sign-off did not run. Whether the incremental route of 34 moved cells and the
-removed scan-enable net closes, and what sign-off reads on the result, is open.
+attempt read 1,740 violations after the router's first pass and ended its passes with 414, and
+at 22:25 UTC the mend's first round removed the wires of 13,662 nets to route them again
+(FLW-0965); it was still routing when the session ended. The second ``make
+hold-vt-morph_stage``, finish, the views and the stage's sign-off did not run. This is the
+failure of the earlier repair round on the routed wires (``eco-repair``: 387 violations, then a
+mend of 12,925 nets) again: a few dozen resized cells, routed incrementally, leave hundreds of
+violations round them, and the mend then routes a fifth of the stage again. Whether the mend
+closes, and what sign-off reads on the result, is open.
 
 What this build shows
 ---------------------

@@ -124,7 +124,8 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   read setup at -25.6 ps at SS before the sizing step and -13.6 ps after it, and hold at -9.5 ps
   at FF on a scan input (`forward_data[10]`'s `SI`, from `scan_in`) after the hold Vt swaps; it
   has had no sign-off run, so none of its figures replace those above. The sizing step's
-  incremental route had 1,740 violations after its first pass when the session ended; no build
+  incremental route ended its passes with 414 violations, and its mend was routing 13,662 nets
+  again when the session ended, as the earlier repair round on the routed wires did; no build
   has yet run the new steps of `make signoff` to their end
 - `make signoff` from a clean checkout has not yet run to its end in one go: these builds ran by
   its level targets, in the order of its recipe, and the top in a folder of its own so that it
