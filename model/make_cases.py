@@ -716,6 +716,25 @@ def run_resets():
     case.read_status()
 
     resets_during_commits(case)
+
+    # Core reset while the output streams with m_axis_tready high, from output beat 96 of a
+    # 4-row stripe, so that the reset reaches the top-hat output stages while beats pass through
+    # them: after the release no beat of the cut stripe may leave, and the next stripe comes out
+    # alone
+    case.note()
+    case.configure(working)
+    case.commit()
+    first_output = len(case.engine.output)
+    case.stripe(texture(case.rng, height))
+    case.go()
+    case.emit(OP_WAIT_OUT, b=first_output + mm.ROW_BEATS + mm.ROW_BEATS // 2)
+    case.core_reset()
+    case.sync()
+    case.poll(nodes=range(5))
+    case.stripe(texture(case.rng, 2))
+    case.flush()
+    case.wait_out()
+    case.read_status()
     return case
 
 

@@ -224,6 +224,8 @@ Records:
   and setup sizing on its routed wires after its physical ECO (flow's timer figures, no sign-off
   run on it), the top-hat partition signed off again, the top routed on the stage's root-phase
   views only
+* ``2026-12-31-reset-during-output.rst``: the ``resets`` run's core reset while the output
+  streams, on the RTL as it stands and on a copy without the compute stage's reset
 
 Pictures of the placed levels: ``morph_stage_placed.png``, ``morph_tophat_placed.png``,
 ``morph_top_placed.png``; of the routed levels, from the builds of

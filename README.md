@@ -69,7 +69,9 @@ Closed:
   top-level bench (`tb/morph_tb.sv`), eleven runs, all passing under the sign-off command's
   `bench` check at every level in CI; three of them (`flush_after_beat`, `commit_after_beat`,
   `flush_during_fill`) order a FLUSH or a commit against beats that wait in the input buffer, and
-  failed on the RTL before commit 89914a6
+  failed on the RTL before commit 89914a6; the `resets` run ends with a core reset while the
+  output streams, and fails on a copy of the RTL whose top-hat compute stage keeps its valid flag
+  through reset (`runs/2026-12-31-reset-during-output.rst`)
 - full RTL (`rtl/`), with `CHORDS = 3` chosen from the first synthesis. The RTL was frozen at
   commit de56ca0 and changed once after the freeze, at commit 89914a6 (the stream slave's and the
   top-hat configuration's order of FLUSH and HOLD against buffered beats); only the top-hat
