@@ -33,7 +33,7 @@ place:     $(addprefix place-,$(LEVELS))
 # make <stage>-<level> runs ORFS up to that stage. Each stage leaves its
 # database in the level's results folder, and a later run restarts from
 # the newest one that is still up to date.
-STAGES := synth floorplan place cts route finish
+STAGES := synth floorplan place cts grt route finish
 
 # Defaults of the hold trim and the hold Vt repair (rules below), set before
 # the rules are expanded so that every level takes them
@@ -45,7 +45,7 @@ HOLD_VT_TARGET ?= 2
 HOLD_VT_SETUP_MARGIN ?= 2
 
 define level_rules
-.PHONY: $(addsuffix -$(1),$(STAGES)) repair-$(1) supply-vias-$(1) eco-$(1) eco-repair-$(1) eco-route-$(1) eco-move-$(1) trim-$(1) hold-vt-$(1) eco-size-$(1) vt-recover-$(1) clean-$(1) abstract-$(1) check-floorplan-$(1) layout-$(1)
+.PHONY: $(addsuffix -$(1),$(STAGES)) repair-$(1) eco-grt-$(1) supply-vias-$(1) eco-$(1) eco-repair-$(1) eco-route-$(1) eco-move-$(1) trim-$(1) hold-vt-$(1) eco-size-$(1) vt-recover-$(1) clean-$(1) abstract-$(1) check-floorplan-$(1) layout-$(1)
 $(foreach stage,$(STAGES),$(stage)-$(1): $(if $(filter morph_top,$(1)),abstracts)
 	$$(call orfs,$(1)) $(stage)
 )
@@ -80,6 +80,22 @@ eco-route-$(1): $(call results,$(1))/5_route.odb
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route ECO_PHASE=repair
 $(call results,$(1))/5_route.odb:
 	$(MAKE) eco-$(1)
+
+# Physical ECO at global route (flow/eco_route.tcl, ECO_AT_GLOBAL_ROUTE =
+# 1): the root phase's clock edits and the repair phase, each timed on
+# global-route parasitics and written back to 5_1_grt.odb, so that the
+# level's one detailed route takes them with the rest and the routed
+# database is repaired afterwards by Vt swaps alone, which change no wire.
+eco-grt-$(1): $(call results,$(1))/5_1_grt.odb
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_grt_extract.tcl RUN_LOG_NAME_STEM=5_1_eco_grt_extract
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_1_eco_grt_root \
+		ECO_PHASE=root ECO_AT_GLOBAL_ROUTE=1
+	[ -f $(call results,$(1))/5_1_eco_grt_slow.spef ] || $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_grt_extract.tcl \
+		RUN_LOG_NAME_STEM=5_1_eco_grt_extract2
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_1_eco_grt_repair \
+		ECO_PHASE=repair ECO_AT_GLOBAL_ROUTE=1
+$(call results,$(1))/5_1_grt.odb:
+	$$(call orfs,$(1)) grt
 
 # Repair round on the routed database after the physical ECO
 # (flow/eco_route.tcl, ECO_PHASE = repair): setup sizing and hold repair on
@@ -216,18 +232,23 @@ abstracts: $(addprefix abstract-,$(PARTITIONS))
 # Full build of every level from a clean checkout, then the sign-off
 # command on each level, the project's own checks and the gate-level
 # scan and reset simulations.
-# The stage takes its physical ECO in a root phase (port-register leaves,
-# SRAM clock delays, clock splits) and a repair phase. The placement ECO
-# (make eco-move-LEVEL) is not part of it: the stage's ECO_MOVES name four
-# SRAM clock buffers of its routed build of 30 December (flow of commit
-# 98bb958), placed without SRAM_CLOCK_INSET; ECO_MOVE_PARTITIONS =
-# morph_stage runs it on such a build.
-ECO_ROUTE_PARTITIONS ?= morph_tophat morph_stage
+# The stage takes its physical ECO at global route (make eco-grt-LEVEL: the
+# root phase's port-register leaves, SRAM clock delays and clock splits,
+# then the repair phase), so that its one detailed route takes the edits,
+# and its routed database is then repaired by Vt swaps alone: for setup
+# (make eco-LEVEL) and for hold (make hold-vt-LEVEL). The physical ECO on
+# its routed database repaired on the parasitics of wires that it then
+# routed again, so that its routed result missed the repair (setup -17.0 ps
+# at SS and hold -14.2 ps at FF in sign-off), and repair with new or
+# resized cells there, routed incrementally, left hundreds of violations
+# that the mend did not clear (eco-repair, eco-size).
+ECO_GRT_PARTITIONS ?= morph_stage
+ECO_ROUTE_PARTITIONS ?= morph_tophat
+# The placement ECO (make eco-move-LEVEL) is not part of it: the stage's
+# ECO_MOVES name four SRAM clock buffers of its routed build of 30 December
+# (flow of commit 98bb958), placed without SRAM_CLOCK_INSET;
+# ECO_MOVE_PARTITIONS = morph_stage runs it on such a build.
 ECO_MOVE_PARTITIONS ?=
-# The top's physical ECO runs twice: the first pass's hold repair reads the
-# nets of its own clock splits without parasitics (at the ring exit
-# registers it left -21.3 ps of hold at FF in sign-off), and the second
-# pass repairs on their extracted wires.
 # The hold trim times each candidate swap; it has not run on the stage.
 TRIM_PARTITIONS ?= morph_tophat
 # The top-hat partition takes a second physical ECO round and trim, as in
@@ -235,26 +256,25 @@ TRIM_PARTITIONS ?= morph_tophat
 # clean-checkout build missed setup by 11.7 ps at SS and hold by 32.7 ps at
 # FF on its stream inputs.
 ECO_ROUTE_AGAIN_PARTITIONS ?= morph_tophat
-# A repair round on the routed wires (eco-repair) is not part of it: on the
-# stage its 174 new or resized cells, routed incrementally, left 387
-# violations after the router's passes, and its mend then took 12,925 nets
-# (runs/2026-12-30-stage-and-top-on-new-views.rst).
+# Repair with new or resized cells on the routed wires (eco-repair,
+# eco-size) is not part of it: routed incrementally, its cells left 387 and
+# 414 violations after the router's passes, and the mend then took 12,925
+# and 13,662 nets (runs/2026-12-30-stage-and-top-on-new-views.rst,
+# runs/2026-12-30-stage-inset-and-routed-repair.rst).
 ECO_REPAIR_PARTITIONS ?=
-# The stage's physical ECO repairs on the parasitics of wires that it then
-# routes again, so its routed result misses the repair. Hold Vt swaps, then
-# setup sizing on the extracted wires with only the resized cells' nets
-# routed again, then hold Vt swaps once more, repair on the routed wires.
+ECO_SIZE_PARTITIONS ?=
+# Hold repair by Vt swaps on the routed wires, after the setup Vt swaps
 HOLD_VT_PARTITIONS ?= morph_stage
-ECO_SIZE_PARTITIONS ?= morph_stage
 signoff:
+	$(if $(strip $(ECO_GRT_PARTITIONS)),$(MAKE) $(addprefix eco-grt-,$(ECO_GRT_PARTITIONS)))
 	$(MAKE) $(addprefix eco-,$(PARTITIONS))
 	$(if $(strip $(ECO_MOVE_PARTITIONS)),$(MAKE) $(addprefix eco-move-,$(ECO_MOVE_PARTITIONS)))
-	$(MAKE) $(addprefix eco-route-,$(ECO_ROUTE_PARTITIONS))
+	$(if $(strip $(ECO_ROUTE_PARTITIONS)),$(MAKE) $(addprefix eco-route-,$(ECO_ROUTE_PARTITIONS)))
 	$(MAKE) $(addprefix trim-,$(TRIM_PARTITIONS))
 	$(MAKE) $(addprefix eco-route-,$(ECO_ROUTE_AGAIN_PARTITIONS))
 	$(MAKE) $(addprefix trim-,$(filter $(ECO_ROUTE_AGAIN_PARTITIONS),$(TRIM_PARTITIONS)))
 	$(if $(strip $(ECO_REPAIR_PARTITIONS)),$(MAKE) $(addprefix eco-repair-,$(ECO_REPAIR_PARTITIONS)))
-	$(if $(strip $(HOLD_VT_PARTITIONS)),$(MAKE) $(addprefix hold-vt-,$(HOLD_VT_PARTITIONS)))
+	$(if $(strip $(filter $(ECO_SIZE_PARTITIONS),$(HOLD_VT_PARTITIONS))),$(MAKE) $(addprefix hold-vt-,$(filter $(ECO_SIZE_PARTITIONS),$(HOLD_VT_PARTITIONS))))
 	$(if $(strip $(ECO_SIZE_PARTITIONS)),$(MAKE) $(addprefix eco-size-,$(ECO_SIZE_PARTITIONS)))
 	$(if $(strip $(HOLD_VT_PARTITIONS)),$(MAKE) $(addprefix hold-vt-,$(HOLD_VT_PARTITIONS)))
 	$(MAKE) $(addprefix finish-,$(PARTITIONS))

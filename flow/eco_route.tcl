@@ -32,19 +32,40 @@ if { $phase eq "root" && $::env(ECO_ROOT_DELAY_PS) <= 0 && !$scan_ends && !$spli
   puts "No root delay, scan chain ends, port clocks, SRAM clock delays or early splits asked; the database is left as it is."
   exit 0
 }
+# ECO_AT_GLOBAL_ROUTE = 1 runs a phase on the globally routed database
+# (5_1_grt.odb) instead, timed on global-route parasitics, and writes it
+# back without detailed routing, so that the level's one detailed route
+# takes the edits with the rest (make eco-grt-LEVEL).
+set at_grt [expr { [info exists ::env(ECO_AT_GLOBAL_ROUTE)] && $::env(ECO_AT_GLOBAL_ROUTE) == 1 }]
+set eco_db [expr { $at_grt ? "5_1_grt" : "5_route" }]
 source $::env(SCRIPTS_DIR)/load.tcl
 # Loaded with an empty SDC, because 5_route.sdc names the tree stage's
 # reference register as a literal pin, and a delay with a reference pin
-# cannot be unset. The project SDC follows the SPEF, as in sign-off, since
-# it picks the budgets' reference register from the arrivals of that time.
+# cannot be unset. The project SDC follows the parasitics, as in sign-off,
+# since it picks the budgets' reference register from the arrivals of that
+# time.
 close [open $::env(RESULTS_DIR)/5_empty.sdc w]
-load_design 5_route.odb 5_empty.sdc
+load_design $eco_db.odb 5_empty.sdc
 file delete $::env(RESULTS_DIR)/5_empty.sdc
 
+# Extracted parasitics from flow/eco_extract.tcl, one SPEF for both
+# corners; at global route, the global-route estimates of
+# flow/eco_grt_extract.tcl, one SPEF a corner. Read from a SPEF, as the
+# routed database's are, they let the edits below by odb stand: with the
+# estimates made in this session, the resizer's next command stopped on
+# the nets that such an edit had changed (EST-0104).
 set spef $::env(RESULTS_DIR)/5_5_eco_route.spef
-foreach corner { slow fast } {
-  read_spef -corner $corner $spef
+proc eco_read_spef { } {
+  foreach corner { slow fast } {
+    if { $::eco_at_grt } {
+      read_spef -corner $corner $::env(RESULTS_DIR)/5_1_eco_grt_$corner.spef
+    } else {
+      read_spef -corner $corner $::spef
+    }
+  }
 }
+set ::eco_at_grt $at_grt
+eco_read_spef
 
 # SDC AS SIGN-OFF READS IT
 set ::clock_tree_built 1
@@ -205,9 +226,7 @@ if { [info exists ::env(ECO_PORT_HOLD_STRIP)] && [string trim $::env(ECO_PORT_HO
 if { ([info exists ::env(ECO_REPAIR_PARASITICS)] && $::env(ECO_REPAIR_PARASITICS) eq "placement")
      || [llength $stale_nets] > 0 } {
   estimate_parasitics -placement
-  foreach corner { slow fast } {
-    read_spef -corner $corner $spef
-  }
+  eco_read_spef
   utl::info FLW 1043 "Repair on extracted parasitics, with placement estimates for the nets that it changes."
 }
 if { [llength $stale_nets] > 0 } {
@@ -340,7 +359,7 @@ if { $phase eq "move" && $moves_applied == 0 } {
 # had removed from its sixth pass to its fifteenth
 # (runs/2026-12-28-clean-checkout-build.rst).
 set reroute_all_var [expr { $phase eq "root" ? "ECO_ROOT_REROUTE_ALL" : "ECO_REROUTE_ALL" }]
-if { $phase ni {move size} && [info exists ::env($reroute_all_var)] && $::env($reroute_all_var) == 1 } {
+if { !$at_grt && $phase ni {move size} && [info exists ::env($reroute_all_var)] && $::env($reroute_all_var) == 1 } {
   foreach net [$block getNets] {
     if { ![$net isSpecial] } { dict set reroute [$net getName] 1 }
   }
@@ -359,6 +378,13 @@ utl::info FLW 971 "Physical ECO: wires of $destroyed nets removed for routing ag
 global_route -end_incremental {*}$grt_end_args
 estimate_parasitics -global_routing
 eco_report "AFTER PHYSICAL ECO, GLOBAL ROUTES"
+if { $at_grt } {
+  file delete $::env(RESULTS_DIR)/5_1_eco_grt_slow.spef $::env(RESULTS_DIR)/5_1_eco_grt_fast.spef
+  orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+  utl::info FLW 1045 "ECO phase $phase at global route written to 5_1_grt.odb."
+  exit 0
+}
 # ECO_STOP_AT_GLOBAL_ROUTE = 1 ends a trial here, with nothing written
 if { [info exists ::env(ECO_STOP_AT_GLOBAL_ROUTE)] && $::env(ECO_STOP_AT_GLOBAL_ROUTE) == 1 } {
   utl::info FLW 1039 "Physical ECO trial ended at global route; nothing written."

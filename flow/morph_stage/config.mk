@@ -51,12 +51,9 @@ export CTS_GATE_ROOTS = 1
 # from the mean of all registers (-347.4 ps at global route with both)
 export SRAM_CLOCK_REFERENCE = fanin
 # The buffer at each SRAM's clock pin stands 12 um in from the macro's edge
-# (flow/cts_repair.tcl). The build of 30 December, placed without it, had
-# its worst IR drop at four such buffers (1.13% on VDD at sram_clock10425),
-# where the rows end at an SRAM's edge with no supply via on their last
-# 5 um. With the inset, the build of
-# runs/2026-12-30-stage-inset-and-routed-repair.rst placed those four
-# within 1 to 4 um of where the placement ECO (ECO_MOVES below) moves them.
+# (flow/cts_repair.tcl), because the rows that end at an SRAM's edge have no
+# supply via on their last microns, and a clock buffer there drew the
+# stage's worst IR drop.
 export SRAM_CLOCK_INSET = 12
 
 # GLOBAL ROUTE
@@ -92,6 +89,11 @@ export DETAILED_ROUTE_END_ITERATION ?= 15
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/drt_mend.tcl
 
 # PHYSICAL ECO
+# make signoff runs it at global route (make eco-grt-morph_stage: root
+# phase, then repair phase, on global-route parasitics), so that the one
+# detailed route takes its cells; the routed database then gets Vt swaps
+# alone (make eco-morph_stage, make hold-vt-morph_stage). The settings
+# below serve that and the routed-database targets alike.
 # The incremental global route of the physical ECO (flow/eco_route.tcl) gets
 # the stage's layer adjustment and ends with congestion left, as the stage's
 # own global route does (flow/grt_prepare.tcl). Without them it ran
@@ -99,7 +101,7 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/drt_mend.tcl
 # them it rerouted 2,009 nets in under five minutes.
 export ECO_LAYER_ADJUSTMENT = 0.20
 export ECO_GRT_ALLOW_CONGESTION = 1
-# Root phase (make eco-route-morph_stage, after the Vt ECO).
+# Root phase
 # The 76 port registers hang on the plain register tree, 49 to 67 ps after
 # the mean clock arrival at SS, where sign-off allows 44.4: new leaves from
 # the tree nets nearest the mean (flow/port_clock.tcl).
@@ -125,10 +127,11 @@ export ECO_SRAM_DELAYS = u_column_pass.g_chord?2?.u_chord.u_extrema.g_bank?1?.u_
 # split in the root phase, for clock pins over 66 ps at SS (60 at TT)
 export ECO_SPLIT_PHASE = root
 export ECO_SPLIT_CLOCK_SLEW = 66
-# The root phase routes every net again on its global-route guides, as the
-# top-hat partition's physical ECO does (flow/eco_route.tcl): routed
-# incrementally in the clean-checkout build, it held 1,393 violations round
-# the nets whose wires it had removed.
+# On the routed database (make eco-route-morph_stage, outside make
+# signoff), the root phase routes every net again on its global-route
+# guides, since routed incrementally its edits held 1,393 violations round
+# the nets whose wires it had removed. At global route there are no wires
+# and this has no effect.
 export ECO_ROOT_REROUTE_ALL ?= 1
 # Repair phase: sizing and Vt only for setup, on extracted parasitics with
 # placement estimates for the changed nets, and no repair_design
@@ -148,27 +151,23 @@ export ECO_REPAIR_PARASITICS = placement
 # against +13.9 without (runs/2026-12-28-clean-checkout-build.rst).
 export ECO_PORT_HOLD_STRIP = u_receiver.arrived?[0-9]*
 export PORT_HOLD_ROUNDS = 16
-# The repair phase routes every net again too. In the clean-checkout build,
-# after a root phase routed whole to 1 violation (4 h 24 min on 10 threads),
-# the repair phase's 418 new or resized cells, routed incrementally, stopped
-# three times on pins without access (DRT-1231) and then held 2,140
-# violations, mostly shorts on M2 to M4, from the fifth pass to the
-# fifteenth (runs/2026-12-28-clean-checkout-build.rst).
+# On the routed database the repair phase routes every net again too,
+# since routed incrementally its 418 new or resized cells held 2,140
+# violations after the router's passes.
 export ECO_REROUTE_ALL ?= 1
-# Placement ECO (make eco-move-morph_stage), outside make signoff: the
-# routed build of 30 December had its worst IR drop at the buffers beside
-# four SRAMs' clock pins, on the last 5 um of rows that end at the macro's
-# edge, with no supply via there (1.13% on VDD and 1.05% on VSS at
-# sram_clock10425). They move 10 to 13 um along their rows, towards the
-# nearest via. Builds placed with SRAM_CLOCK_INSET (above) should not need
-# it; a named cell that is missing or stands elsewhere is skipped with a
-# warning (FLW-977, FLW-979). An earlier move, of hold14266 on build s15
-# at commit 8089f7c, is in that commit's configuration.
+# Placement ECO (make eco-move-morph_stage), outside make signoff and CI:
+# it moves the named cells of one routed build along their rows, towards
+# the nearest supply via, because that build's worst IR drop stood at
+# these SRAM clock buffers on the last 5 um of rows that end at a macro's
+# edge. The names are those of the build of the flow of commit 98bb958,
+# placed without SRAM_CLOCK_INSET; on another build a named cell that is
+# missing or stands elsewhere is skipped with a warning (FLW-977, FLW-979).
 export ECO_MOVES = sram_clock10425 252.0 22.68 sram_clock10423 195.0 22.68 \
   sram_clock10437 270.0 160.11 sram_clock10433 211.0 160.11
 export ECO_REROUTE_NETS =
-# Setup repair by sizing on the routed wires (make eco-size-morph_stage),
-# with delay cells for the hold misses that the Vt swaps of make
-# hold-vt-morph_stage leave (flow/eco_route.tcl, ECO_PHASE = size)
+# Setup repair by sizing on the routed wires (make eco-size-morph_stage,
+# outside make signoff and CI, since its incremental route left hundreds of
+# violations), with delay cells for the hold misses that the Vt swaps of
+# make hold-vt-morph_stage leave (flow/eco_route.tcl, ECO_PHASE = size)
 export ECO_SIZE_SETUP_MARGIN ?= 3
 export ECO_SIZE_HOLD_MARGIN ?= 1
