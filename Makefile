@@ -43,9 +43,12 @@ TRIM_MAX_ENDPOINTS ?= 200
 HOLD_VT_ROUNDS ?= 4
 HOLD_VT_TARGET ?= 2
 HOLD_VT_SETUP_MARGIN ?= 2
+# Levels whose physical ECO runs its root phase at global route (make
+# eco-grt-LEVEL); their make eco-route-LEVEL runs the repair phase alone
+ECO_GRT_PARTITIONS ?= morph_stage
 
 define level_rules
-.PHONY: $(addsuffix -$(1),$(STAGES)) repair-$(1) eco-grt-$(1) supply-vias-$(1) eco-$(1) eco-repair-$(1) eco-route-$(1) eco-move-$(1) trim-$(1) hold-vt-$(1) eco-size-$(1) vt-recover-$(1) clean-$(1) abstract-$(1) check-floorplan-$(1) layout-$(1)
+.PHONY: $(addsuffix -$(1),$(STAGES)) repair-$(1) eco-grt-$(1) supply-vias-$(1) eco-$(1) eco-again-$(1) eco-repair-$(1) eco-route-$(1) eco-move-$(1) trim-$(1) hold-vt-$(1) eco-size-$(1) vt-recover-$(1) clean-$(1) abstract-$(1) check-floorplan-$(1) layout-$(1)
 $(foreach stage,$(STAGES),$(stage)-$(1): $(if $(filter morph_top,$(1)),abstracts)
 	$$(call orfs,$(1)) $(stage)
 )
@@ -66,6 +69,15 @@ eco-$(1): $(call results,$(1))/5_3_fillcell.odb
 $(call results,$(1))/5_3_fillcell.odb:
 	$$(call orfs,$(1)) route
 
+# The Vt swaps once more, on 5_route.odb and its own extracted wires, after
+# a physical ECO has routed it again. It reads and writes 5_route.odb.
+eco-again-$(1): $(call results,$(1))/5_route.odb
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_12_eco_again_extract \
+		ECO_SOURCE=5_route ECO_SPEF=5_12_eco_again.spef
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_12_eco_again \
+		ECO_SOURCE=5_route ECO_SPEF=5_12_eco_again.spef
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_12_eco_again_apply ECO_SOURCE=5_route
+
 # Physical ECO after the Vt swaps: repair that needs new or resized cells,
 # with the changed nets routed again. It reads and writes 5_route.odb. A
 # level with clock changes for the root phase (root delay, scan chain ends,
@@ -74,7 +86,7 @@ $(call results,$(1))/5_3_fillcell.odb:
 eco-route-$(1): $(call results,$(1))/5_route.odb
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_route_extract \
 		ECO_SOURCE=5_route ECO_SPEF=5_5_eco_route.spef
-	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_root ECO_PHASE=root
+	$(if $(filter $(1),$(ECO_GRT_PARTITIONS)),,$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_root ECO_PHASE=root)
 	[ -f $(call results,$(1))/5_5_eco_route.spef ] || $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
 		RUN_LOG_NAME_STEM=5_5_eco_route_extract2 ECO_SOURCE=5_route ECO_SPEF=5_5_eco_route.spef
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route ECO_PHASE=repair
@@ -232,18 +244,15 @@ abstracts: $(addprefix abstract-,$(PARTITIONS))
 # Full build of every level from a clean checkout, then the sign-off
 # command on each level, the project's own checks and the gate-level
 # scan and reset simulations.
-# The stage takes its physical ECO at global route (make eco-grt-LEVEL: the
-# root phase's port-register leaves, SRAM clock delays and clock splits,
-# then the repair phase), so that its one detailed route takes the edits,
-# and its routed database is then repaired by Vt swaps alone: for setup
-# (make eco-LEVEL) and for hold (make hold-vt-LEVEL). The physical ECO on
-# its routed database repaired on the parasitics of wires that it then
-# routed again, so that its routed result missed the repair (setup -17.0 ps
-# at SS and hold -14.2 ps at FF in sign-off), and repair with new or
-# resized cells there, routed incrementally, left hundreds of violations
-# that the mend did not clear (eco-repair, eco-size).
-ECO_GRT_PARTITIONS ?= morph_stage
-ECO_ROUTE_PARTITIONS ?= morph_tophat
+# The stage takes its physical ECO's root phase and a first repair phase at
+# global route (make eco-grt-LEVEL), so that its detailed route takes the
+# clock edits; then the Vt ECO, the repair phase once more on the routed
+# wires (make eco-route-LEVEL, every net routed again), the Vt ECO again on
+# the new wires (make eco-again-LEVEL) and hold Vt swaps. The repair at
+# global route alone did not hold: its global-route parasitics lacked the
+# routes to some pins (EST-0026), and the routed stage read setup -103.8 ps
+# at SS where they had read -0.1 ps (runs/2026-12-31-stage-eco-at-global-route.rst).
+ECO_ROUTE_PARTITIONS ?= morph_tophat morph_stage
 # The placement ECO (make eco-move-LEVEL) is not part of it: the stage's
 # ECO_MOVES name four SRAM clock buffers of its routed build of 30 December
 # (flow of commit 98bb958), placed without SRAM_CLOCK_INSET;
@@ -263,7 +272,9 @@ ECO_ROUTE_AGAIN_PARTITIONS ?= morph_tophat
 # runs/2026-12-30-stage-inset-and-routed-repair.rst).
 ECO_REPAIR_PARTITIONS ?=
 ECO_SIZE_PARTITIONS ?=
-# Hold repair by Vt swaps on the routed wires, after the setup Vt swaps
+# The Vt ECO again after the physical ECO, then hold repair by Vt swaps on
+# the routed wires
+ECO_AGAIN_PARTITIONS ?= morph_stage
 HOLD_VT_PARTITIONS ?= morph_stage
 signoff:
 	$(if $(strip $(ECO_GRT_PARTITIONS)),$(MAKE) $(addprefix eco-grt-,$(ECO_GRT_PARTITIONS)))
@@ -274,6 +285,7 @@ signoff:
 	$(MAKE) $(addprefix eco-route-,$(ECO_ROUTE_AGAIN_PARTITIONS))
 	$(MAKE) $(addprefix trim-,$(filter $(ECO_ROUTE_AGAIN_PARTITIONS),$(TRIM_PARTITIONS)))
 	$(if $(strip $(ECO_REPAIR_PARTITIONS)),$(MAKE) $(addprefix eco-repair-,$(ECO_REPAIR_PARTITIONS)))
+	$(if $(strip $(ECO_AGAIN_PARTITIONS)),$(MAKE) $(addprefix eco-again-,$(ECO_AGAIN_PARTITIONS)))
 	$(if $(strip $(filter $(ECO_SIZE_PARTITIONS),$(HOLD_VT_PARTITIONS))),$(MAKE) $(addprefix hold-vt-,$(filter $(ECO_SIZE_PARTITIONS),$(HOLD_VT_PARTITIONS))))
 	$(if $(strip $(ECO_SIZE_PARTITIONS)),$(MAKE) $(addprefix eco-size-,$(ECO_SIZE_PARTITIONS)))
 	$(if $(strip $(HOLD_VT_PARTITIONS)),$(MAKE) $(addprefix hold-vt-,$(HOLD_VT_PARTITIONS)))

@@ -4,13 +4,18 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # cannot be unset. The project SDC follows the SPEF, as in sign-off, since
 # it picks the budgets' reference register from the arrivals of that time.
 close [open $::env(RESULTS_DIR)/5_empty.sdc w]
-load_design 5_3_fillcell.odb 5_empty.sdc
+# ECO_SOURCE names the database (default the filled one, 5_3_fillcell) and
+# ECO_SPEF its extracted SPEF (default 5_4_eco.spef); make eco-again-LEVEL
+# runs the swaps once more on 5_route.odb after a physical ECO.
+set eco_source [expr { [info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_3_fillcell" }]
+set eco_spef [expr { [info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "5_4_eco.spef" }]
+load_design $eco_source.odb 5_empty.sdc
 file delete $::env(RESULTS_DIR)/5_empty.sdc
 
 # EXTRACTED PARASITICS
 # From flow/eco_extract.tcl. One extraction serves both corners, as in the
 # flow's final report.
-set spef $::env(RESULTS_DIR)/5_4_eco.spef
+set spef $::env(RESULTS_DIR)/$eco_spef
 foreach corner { slow fast } {
   read_spef -corner $corner $spef
 }

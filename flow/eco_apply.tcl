@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+set eco_source [expr { [info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_3_fillcell" }]
+load_design $eco_source.odb 5_route.sdc
 
 # VT SWAPS FROM flow/eco.tcl
 set db [ord::get_db]

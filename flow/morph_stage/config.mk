@@ -89,11 +89,11 @@ export DETAILED_ROUTE_END_ITERATION ?= 15
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/drt_mend.tcl
 
 # PHYSICAL ECO
-# make signoff runs it at global route (make eco-grt-morph_stage: root
-# phase, then repair phase, on global-route parasitics), so that the one
-# detailed route takes its cells; the routed database then gets Vt swaps
-# alone (make eco-morph_stage, make hold-vt-morph_stage). The settings
-# below serve that and the routed-database targets alike.
+# make signoff runs the root phase and a first repair phase at global
+# route (make eco-grt-morph_stage), so that the detailed route takes the
+# clock edits, and the repair phase once more on the routed database
+# (make eco-route-morph_stage, which skips the root phase for this level).
+# The settings below serve both.
 # The incremental global route of the physical ECO (flow/eco_route.tcl) gets
 # the stage's layer adjustment and ends with congestion left, as the stage's
 # own global route does (flow/grt_prepare.tcl). Without them it ran
@@ -127,11 +127,10 @@ export ECO_SRAM_DELAYS = u_column_pass.g_chord?2?.u_chord.u_extrema.g_bank?1?.u_
 # split in the root phase, for clock pins over 66 ps at SS (60 at TT)
 export ECO_SPLIT_PHASE = root
 export ECO_SPLIT_CLOCK_SLEW = 66
-# On the routed database (make eco-route-morph_stage, outside make
-# signoff), the root phase routes every net again on its global-route
-# guides, since routed incrementally its edits held 1,393 violations round
-# the nets whose wires it had removed. At global route there are no wires
-# and this has no effect.
+# A root phase on the routed database routes every net again on its
+# global-route guides, since routed incrementally its edits held 1,393
+# violations round the nets whose wires it had removed. At global route
+# there are no wires and this has no effect.
 export ECO_ROOT_REROUTE_ALL ?= 1
 # Repair phase: sizing and Vt only for setup, on extracted parasitics with
 # placement estimates for the changed nets, and no repair_design
