@@ -31,16 +31,16 @@ morph_top,timed_endpoints,1566
 morph_top,wire_length_um,77495.3
 morph_tophat,bench_cycles,11555
 morph_tophat,bench_row_cycles,64
-morph_tophat,cell_area_um2,1860.01
+morph_tophat,cell_area_um2,1860.67
 morph_tophat,core_area_um2,26557.8
 morph_tophat,die_area_um2,27298.5
 morph_tophat,excepted_endpoints,156
 morph_tophat,exceptions,12
-morph_tophat,hold_slack_ns,0.000792
+morph_tophat,hold_slack_ns,0.001817
 morph_tophat,max_delays_ns,0.888
 morph_tophat,period_ns,0.888
-morph_tophat,power_mw,52.5414
-morph_tophat,setup_slack_ns,0.003032
+morph_tophat,power_mw,52.5389
+morph_tophat,setup_slack_ns,0.002518
 morph_tophat,synth_cells,10738
 morph_tophat,timed_endpoints,10240
-morph_tophat,wire_length_um,300412
+morph_tophat,wire_length_um,300619
