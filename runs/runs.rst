@@ -130,6 +130,11 @@ ECO repair, all nets        ``morph_stage``   ECO detailed        --        --  
 repair on routed wires      ``morph_stage``   ECO detailed        --        --         --         --             387     --
 top on the new views        ``morph_top``     global route (GR)   -1.7      --         -11.9      --             --      --
 top on the new views        ``morph_top``     routed, sign-off    +0.8      0          +9.8       0              0       299.4
+4 threads, 31 December      ``morph_tophat``  routed, sign-off    +2.5      0          +1.8       0              0       1,860.7
+ECO at global route         ``morph_stage``   global route (GR)   -0.1      --         +6.0       --             --      --
+ECO at global route         ``morph_stage``   detailed route      --        --         --         --             0       --
+ECO repair, all nets        ``morph_stage``   ECO detailed        --        --         --         --             0       --
+ECO at global route         ``morph_stage``   routed, sign-off    -8.5      -24.8      -5.8       0              0       12,041.2
 ==========================  ================  ==================  ========  =========  =========  =============  ======  ===========
 
 The row "port leaves, both corners" is the flow's timer on the routed top-hat partition's SPEF,
@@ -226,10 +231,15 @@ Records:
   views only
 * ``2026-12-31-reset-during-output.rst``: the ``resets`` run's core reset while the output
   streams, on the RTL as it stands and on a copy without the compute stage's reset
+* ``2026-12-31-stage-eco-at-global-route.rst``: both partitions built again from synthesis,
+  the stage with its physical ECO's root phase at global route, its repair phase on the routed
+  wires and the Vt ECO again, and its sign-off (setup and hold-at-TT better, new slew misses);
+  the top-hat partition signed off again
 
 Pictures of the placed levels: ``morph_stage_placed.png``, ``morph_tophat_placed.png``,
 ``morph_top_placed.png``; of the routed levels, from the builds of
 ``2026-12-30-stage-and-top-on-new-views.rst``: ``morph_tophat_routed.png``,
-``morph_stage_routed.png``, ``morph_top_routed.png``.
+``morph_stage_routed.png``, ``morph_top_routed.png``; of the stage of
+``2026-12-31-stage-eco-at-global-route.rst``: ``morph_stage_routed_eco_at_global_route.png``.
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote.

@@ -1,19 +1,19 @@
 name,figure,value
 morph_stage,bench_cycles,11555
 morph_stage,bench_row_cycles,64
-morph_stage,cell_area_um2,12046.4
-morph_stage,core_area_um2,47469.8
-morph_stage,die_area_um2,48464.3
+morph_stage,cell_area_um2,12041.2
+morph_stage,core_area_um2,47874.8
+morph_stage,die_area_um2,48872.2
 morph_stage,excepted_endpoints,140
 morph_stage,exceptions,12
-morph_stage,hold_slack_ns,-0.017353
+morph_stage,hold_slack_ns,-0.005784
 morph_stage,max_delays_ns,0.888
 morph_stage,period_ns,0.888
-morph_stage,power_mw,106.527
-morph_stage,setup_slack_ns,-0.012389
-morph_stage,synth_cells,62501
+morph_stage,power_mw,106.176
+morph_stage,setup_slack_ns,-0.008526
+morph_stage,synth_cells,62070
 morph_stage,timed_endpoints,79122
-morph_stage,wire_length_um,734785
+morph_stage,wire_length_um,721653
 morph_top,bench_cycles,11555
 morph_top,bench_row_cycles,64
 morph_top,cell_area_um2,338.241

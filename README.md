@@ -30,12 +30,15 @@ and the top on the partitions' new views (`runs/2026-12-30-stage-and-top-on-new-
 
 Those builds are the last finished layout: the builds of 29 and 30 December, with the flow of
 commit 98bb958, the layout scripts of commit 58c6e74 and the RTL of commit 89914a6. Their figures
-stand. A later build of the stage, with the SRAM clock buffers 12 um in from the macros' edges and
-the new repair steps on its routed wires (`make hold-vt-LEVEL`, `make eco-size-LEVEL`), routed
-with no violation through its physical ECO, but had not reached its sign-off when its session
-ended, and the top has not been built on it (`runs/2026-12-30-stage-inset-and-routed-repair.rst`).
-The top-hat partition, built again in the same session on 4 threads, read `SIGNOFF PASS
-morph_tophat` again (setup +2.1 ps at SS, register hold +5.1 ps and output hold +2.1 ps at FF).
+stand. The stage was laid out again on 31 December with its physical ECO's root phase at global
+route (commit 7082989; `runs/2026-12-31-stage-eco-at-global-route.rst`), and its sign-off run
+(`signoff run --record`) read setup -8.5 ps at SS on 5 endpoints, hold -5.8 ps at FF on 1
+endpoint (`scan_in` into `g_row[0].u_row_pass.forward_data[10]`'s scan input), hold met at TT,
+IR drop 0.53% on VDD and 0.49% on VSS (limit 1%), and two new misses: the ring clock's slew at TT, 93.4 ps on 7 pins against 60 ps, and
+one data pin's slew at SS, 320.1 ps against 320 ps. The top has not been built again on that
+stage, so that build does not replace the figures below. The top-hat partition, built again in
+the same session on 4 threads, reads `SIGNOFF PASS morph_tophat` (setup +2.5 ps at SS, hold
++1.8 ps at FF).
 
 ## Targets and results
 
@@ -120,25 +123,31 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
 - mutant survivors: three at the top-hat level (`rtl/morph_original_fifo.v` lines 145 and 253,
   `rtl/morph_tophat.v` line 216), listed in `runs/2026-12-29-flush-order-and-outlines.rst`
 - no target writes the top's own LEF and Liberty
-- the stage's later build (`runs/2026-12-30-stage-inset-and-routed-repair.rst`): its SRAM clock
-  buffers stand 9 to 10 um further from the macros' edges than before, within 1 to 4 um of where
-  the placement ECO would move them (its IR drop not yet read), but on its extracted wires the flow's timer
-  read setup at -25.6 ps at SS before the sizing step and -13.6 ps after it, and hold at -9.5 ps
-  at FF on a scan input (`forward_data[10]`'s `SI`, from `scan_in`) after the hold Vt swaps; it
-  has had no sign-off run, so none of its figures replace those above. The sizing step's
-  incremental route ended its passes with 414 violations, and its mend was routing 13,662 nets
-  again when the session ended, as the earlier repair round on the routed wires did; no build
-  has yet run the new steps of `make signoff` to their end
+- the stage's build of 31 December (`runs/2026-12-31-stage-eco-at-global-route.rst`), with the
+  root phase at global route and the repair phase on the routed wires: setup -8.5 ps at SS (the
+  earlier build -17.0, the figure before the stream slave repair -11.8), hold met at TT and IR
+  drop within 1% (0.53% on VDD, 0.49% on VSS), but
+  hold -5.8 ps at FF on the path from `scan_in` (-4.5 ps before the repair, on another
+  endpoint), which the hold Vt swaps did not mend, the ring clock's slew 93.4 ps at TT on 7 pins
+  of `u_config.u_node` (limit 60 ps) and one scan-enable pin's slew at 320.1 ps against 320 ps
+  at SS. The top, the flat checks and the scan and reset simulations have not run on it. The
+  repair at global route alone read setup -0.1 ps on its global-route parasitics and -103.8 ps
+  on the routed wires: the global-route SPEF lacks the routes to some pins of many nets
+  (EST-0026), and the ring clock's splits were judged on those parasitics too. Its sign-off
+  run wrote the stage's rows of `runs/signoff.csv`; `signoff/pending` still describes the stage
+  of the last finished layout
 - `make signoff` from a clean checkout has not yet run to its end in one go: these builds ran by
   its level targets, in the order of its recipe, and the top in a folder of its own so that it
   could start before the stage's physical ECO had ended (its run record says how)
 
-Outside `make signoff` and CI, kept for the builds that used them: the placement ECO
-(`make eco-move-morph_stage`): the stage's `ECO_MOVES` name four SRAM clock buffers of its build
-of 30 December (flow of commit 98bb958); builds with `SRAM_CLOCK_INSET` place them there
-already. An earlier move list ran on the stage's build `s15` at commit 8089f7c, and the supply
-via step (`make supply-vias-LEVEL`) on routed databases from
-before commit 301f7b6.
+Outside `make signoff` and CI, kept for the builds that used them, each runnable at this commit:
+the placement ECO (`make eco-move-morph_stage`), whose `ECO_MOVES` name four SRAM clock buffers
+of the stage's build of 30 December (flow of commit 98bb958; builds with `SRAM_CLOCK_INSET` place
+them 1 to 4 um from there already), and an earlier move list of which ran on the stage's build
+`s15` at commit 8089f7c; the supply via step (`make supply-vias-LEVEL`), for routed databases
+from before commit 301f7b6; the repair round on the routed wires (`make eco-repair-LEVEL`), run
+on the stage at commit fcf1028, and the sizing step (`make eco-size-LEVEL`), run on the stage at
+commit 7ed5a89, both routed incrementally, which left hundreds of violations.
 
 ## Running it
 
@@ -151,13 +160,17 @@ flow of `morph_stage` through global placement with its placed-database and floo
 and `signoff run --early` at every level, and ends with `N passed, N failed`.
 
 `make signoff` builds every level from a clean checkout to GDS (route, Vt ECO, the partitions'
-physical ECOs, two on the top-hat partition with a hold trim after each, on the stage hold Vt
-swaps, setup sizing on its routed wires and hold Vt swaps again, finish, the partitions'
+physical ECOs, two on the top-hat partition with a hold trim after each, on the stage the root
+phase and a first repair phase at global route ahead of its detailed route, then the repair
+phase on its routed wires, the Vt ECO again and hold Vt swaps, finish, the partitions'
 views, then the top with its Vt ECO, its physical ECO twice, hold trim and SLVT recovery), runs
 `signoff run` on each level, the project's own checks (`make own-checks`) and the gate-level
 scan and reset simulations (`make scan-shift reset-xprop`). It takes several hours: in the
-builds of `runs/2026-12-30-stage-and-top-on-new-views.rst` the stage took about 3 h 30 min to
-its views on 10 threads, the top-hat partition about 2 h on 4, and the top about 1 h. The two
+build of `runs/2026-12-31-stage-eco-at-global-route.rst` the stage took 5 h 11 min from
+synthesis to its views on 10 threads (8 in its repair phase on the routed wires, of which
+1 h 31 min in detailed routing; two failed starts of its global-route ECO are in that time),
+and the top-hat partition 4 h 5 min on 4; in the builds of
+`runs/2026-12-30-stage-and-top-on-new-views.rst` the top took about 1 h. The two
 partitions build side by side under `make -j2`, each with its own thread count
 (`CORES_<level>`, `NUM_CORES` by default), for instance
 
@@ -172,7 +185,8 @@ synthesis, since ORFS counts the views among synthesis's inputs.
 `make -n signoff` is no dry run: GNU make runs every recipe line that names `$(MAKE)`, and the
 line that runs the sign-off command and the own checks is one of them.
 
-Other targets: `make synth-LEVEL`, `make place-LEVEL`, `make cts-LEVEL`, `make route-LEVEL`,
+Other targets: `make synth-LEVEL`, `make place-LEVEL`, `make cts-LEVEL`, `make grt-LEVEL`,
+`make route-LEVEL`, `make eco-grt-LEVEL`, `make eco-again-LEVEL`,
 `make supply-vias-LEVEL`, `make eco-LEVEL`, `make eco-route-LEVEL`, `make eco-repair-LEVEL`, `make eco-move-LEVEL`,
 `make hold-vt-LEVEL`, `make eco-size-LEVEL`, `make trim-LEVEL`, `make vt-recover-LEVEL`, `make finish-LEVEL`, `make repair-LEVEL`, `make abstract-LEVEL`,
 `make check-floorplan-LEVEL`, `make layout-LEVEL`. The model's cases are
